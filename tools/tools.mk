@@ -4,8 +4,11 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # place and route: one Tcl stage of flow/ a call
 PLACE_ROUTE = laypnr -threads $(FLOW_THREADS) -exit
 
-# simulation: file list, then options
-SIMULATE = poppy sim
+# router hooks, sourced by the stages of flow/ where set
+export RC_HOOK ?= tools/hooks/wire_rc.tcl
+
+# simulation: file list, top module, then plusargs
+SIMULATE = $(CURDIR)/tools/simulate.sh
 
 # equivalence: WORK NETLIST STAGES RTL_FILES...
 EQUIVALENCE = tools/equiv.sh
