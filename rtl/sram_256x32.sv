@@ -12,6 +12,8 @@ module sram_256x32 (
   logic [31:0] dout;
   logic [31:0] read_data_q;
 
+  // port 1 is never enabled, so its clock is tied low and the clock tree
+  // does not reach round to the far side of the macro
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
     .csb0   (!cs || test_mode),
@@ -20,7 +22,7 @@ module sram_256x32 (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (dout),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  ()
