@@ -132,7 +132,7 @@ Ports
      - out
      - 8
      - scan_clk
-     - scan chain outputs; 0 in the RTL
+     - scan chain outputs; 0 while test_mode is 0
 
 In functional mode test_mode and scan_en are held at 0.
 

@@ -575,6 +575,9 @@ sky130_fd_sc_hd__sdlclkp_4 with SCE driven by scan_en, on the capture,
 alignment and LMS units. test_mode selects scan_clk at every tree root, holds
 the reset synchronizer outputs inactive and disables the SRAM chip selects. In
 the RTL scan_out is tied low, because the chains exist only after stitching.
+The stitched chains drive scan_out through an AND gate with test_mode, so
+scan_out stays low outside test in the netlist too, where the last flop of a
+chain has no reset.
 
 Floorplan
 ---------

@@ -4,7 +4,7 @@ BACKEND_THREADS ?= 7
 export BACKEND_DIR
 BACKEND_LOGS = $(BACKEND_DIR)/logs
 BACKEND_REPORTS = $(BACKEND_DIR)/reports
-BACKEND_INPUTS = flow/common.tcl flow/backend.tcl flow/config.mk flow/backend.mk $(FUNC_SDC)
+BACKEND_INPUTS = flow/common.tcl flow/backend.tcl flow/config.mk flow/backend.mk $(FUNC_SDC) $(RC_HOOK)
 FINAL = $(BACKEND_DIR)/final
 FINAL_DEF = $(FINAL)/$(DESIGN_TOP).def
 FINAL_GDS = $(FINAL)/$(DESIGN_TOP).gds
@@ -15,9 +15,9 @@ backend_logged = mkdir -p $(BACKEND_LOGS) && { $(2); } > $(BACKEND_LOGS)/$(1).lo
 # clock trees
 export PORT_REGISTER_ROWS = 5
 export CTS_MAX_SKEW = 0.4
-export CTS_MAX_SLEW = 0.3
-export CTS_BUFFERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
-export CTS_EXTRA =
+export CTS_MAX_SLEW = 0.2
+export CTS_BUFFERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+export CTS_EXTRA = -sink_clustering_size 40 -sink_clustering_max_diameter 150 -apply_ndr full
 export DAC_LEAF_CELL = sky130_fd_sc_hd__clkinv_16
 export DAC_LEAF_PADS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
 export DAC_LEAF_ADVANCE = 0.28
@@ -30,7 +30,7 @@ export LANE_SIDE_CELL = sky130_fd_sc_hd__buf_2
 export DAC_DELAY_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_2
 export FEEDBACK_DELAY_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_2
 export LANE_MAX_DELAYS = 8
-export DAC_FAST_TARGET = 0.68
+export DAC_FAST_TARGET = 0.76
 export FEEDBACK_WINDOW = 0.6
 
 # repair
@@ -76,32 +76,32 @@ $(BACKEND_DIR)/7_placed.odb: $(BUILD_DIR)/7_placed.odb
 	cp $(BUILD_DIR)/7_placed.odb $(BUILD_DIR)/7_placed.def $(BACKEND_DIR)/
 endif
 
-$(BACKEND_DIR)/8_cts.odb: $(BACKEND_DIR)/7_placed.odb flow/cts.tcl $(BACKEND_INPUTS)
+$(BACKEND_DIR)/8_cts.odb: $(BACKEND_DIR)/7_placed.odb $(call sums,flow/cts.tcl $(BACKEND_INPUTS))
 	$(call backend_logged,8_cts,$(PLACE_ROUTE) flow/cts.tcl)
-$(BACKEND_DIR)/9_dac_lanes.odb: $(BACKEND_DIR)/8_cts.odb flow/dac_lanes.tcl $(BACKEND_INPUTS)
+$(BACKEND_DIR)/9_dac_lanes.odb: $(BACKEND_DIR)/8_cts.odb $(call sums,flow/dac_lanes.tcl $(BACKEND_INPUTS))
 	$(call backend_logged,9_dac_lanes,$(PLACE_ROUTE) flow/dac_lanes.tcl)
-$(BACKEND_DIR)/10_feedback_lanes.odb: $(BACKEND_DIR)/9_dac_lanes.odb flow/feedback_lanes.tcl $(BACKEND_INPUTS)
+$(BACKEND_DIR)/10_feedback_lanes.odb: $(BACKEND_DIR)/9_dac_lanes.odb $(call sums,flow/feedback_lanes.tcl $(BACKEND_INPUTS))
 	$(call backend_logged,10_feedback_lanes,$(PLACE_ROUTE) flow/feedback_lanes.tcl)
-$(BACKEND_DIR)/11_repaired.odb: $(BACKEND_DIR)/10_feedback_lanes.odb flow/repair.tcl $(BACKEND_INPUTS)
+$(BACKEND_DIR)/11_repaired.odb: $(BACKEND_DIR)/10_feedback_lanes.odb $(call sums,flow/repair.tcl $(BACKEND_INPUTS))
 	$(call backend_logged,11_repaired,$(PLACE_ROUTE) flow/repair.tcl)
-$(BACKEND_DIR)/12_shift_hold.odb: $(BACKEND_DIR)/11_repaired.odb flow/shift_hold.tcl $(BACKEND_INPUTS) $(SHIFT_SDC)
+$(BACKEND_DIR)/12_shift_hold.odb: $(BACKEND_DIR)/11_repaired.odb $(call sums,flow/shift_hold.tcl $(BACKEND_INPUTS) $(SHIFT_SDC))
 	$(call backend_logged,12_shift_hold,$(PLACE_ROUTE) flow/shift_hold.tcl)
-$(BACKEND_DIR)/13_routed.odb: $(BACKEND_DIR)/12_shift_hold.odb flow/route.tcl $(BACKEND_INPUTS)
+$(BACKEND_DIR)/13_routed.odb: $(BACKEND_DIR)/12_shift_hold.odb $(call sums,flow/route.tcl $(BACKEND_INPUTS))
 	$(call backend_logged,13_routed,$(PLACE_ROUTE) flow/route.tcl)
-$(BACKEND_DIR)/14_eco.odb: $(BACKEND_DIR)/13_routed.odb flow/eco.tcl $(BACKEND_INPUTS)
+$(BACKEND_DIR)/14_eco.odb: $(BACKEND_DIR)/13_routed.odb $(call sums,flow/eco.tcl $(BACKEND_INPUTS))
 	$(call backend_logged,14_eco,ECO_MODE=func ECO_FROM=13_routed ECO_TO=14_eco $(PLACE_ROUTE) flow/eco.tcl)
-$(BACKEND_DIR)/15_shift_eco.odb: $(BACKEND_DIR)/14_eco.odb flow/eco.tcl $(BACKEND_INPUTS) $(SHIFT_SDC)
+$(BACKEND_DIR)/15_shift_eco.odb: $(BACKEND_DIR)/14_eco.odb $(call sums,flow/eco.tcl $(BACKEND_INPUTS) $(SHIFT_SDC))
 	$(call backend_logged,15_shift_eco,ECO_MODE=shift ECO_FROM=14_eco ECO_TO=15_shift_eco $(PLACE_ROUTE) flow/eco.tcl)
-$(FINAL_DEF): $(BACKEND_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(BACKEND_INPUTS)
+$(FINAL_DEF): $(BACKEND_DIR)/$(FINISH_FROM).odb $(call sums,flow/finish.tcl $(BACKEND_INPUTS))
 	$(call backend_logged,16_final,$(PLACE_ROUTE) flow/finish.tcl)
 
 # gds from the routed design, with the kit's cell and sram layouts
-$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
+$(FINAL_GDS): $(FINAL_DEF) $(call sums,scripts/stream_gds.py)
 	$(call backend_logged,gds,$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DEF) --tech $(GDS_TECH) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN_TOP) --out $@)
 
 # hand-off views, one session a corner
-$(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) flow/views.tcl
+$(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl)
 	$(call backend_logged,views_slow,VIEW_CORNER=slow $(PLACE_ROUTE) flow/views.tcl)
 	$(call backend_logged,views_fast,VIEW_CORNER=fast $(PLACE_ROUTE) flow/views.tcl)
 
@@ -148,8 +148,8 @@ utilization-bad: $(FINAL_DEF)
 	    --lef $(SC_LEF) $(SRAM_LEFS) --routed-max $(ROUTED_UTILIZATION_MAX) --out $(BACKEND_REPORTS)/utilization_bad.txt
 	grep -q '^FAIL' $(BACKEND_REPORTS)/utilization_bad.txt
 
-backend-checks: clock-report port-sheet scan-shift utilization
-backend-checks-bad: clock-report-bad port-sheet-bad scan-shift-bad utilization-bad
+backend-checks: clock-report port-sheet scan-shift utilization reset-x-netlist
+backend-checks-bad: clock-report-bad port-sheet-bad scan-shift-bad utilization-bad reset-x-netlist-bad
 
 .PHONY: cts route final views clock-report port-sheet scan-shift utilization \
     clock-report-bad port-sheet-bad scan-shift-bad utilization-bad backend-checks backend-checks-bad

@@ -13,7 +13,7 @@ proc load_corners {name {sdc ""}} {
     }
     read_db $::build/$name.odb
     read_constraints [expr {$sdc eq "" ? $::env(FUNC_SDC) : $sdc}]
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_wire_rc
 }
 
 proc load_corner {name corner} {
@@ -23,7 +23,7 @@ proc load_corner {name corner} {
     }
     read_db $::build/$name.odb
     read_constraints $::env(FUNC_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_wire_rc
 }
 
 proc center {inst} {
@@ -229,4 +229,31 @@ proc timing_summary {stage corners} {
         puts $report $line
     }
     close $report
+}
+
+# Clock pins of the registers and SRAMs on a clock. A pin tied to a constant (the clock of
+# an SRAM's unused port, behind any buffers that repair put on the tie net) has no arrival
+# and is left out, and ::tied_clock_pins lists it.
+proc clock_sinks {clock} {
+    set found {}
+    set ::tied_clock_pins {}
+    set block [ord::get_db_block]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+        set source ""
+        set net [$iterm getNet]
+        while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+            set source [$driver getInst]
+            if {![is_repeater $source]} break
+            set net [[lindex [input_iterms $source] 0] getNet]
+        }
+        if {$source ne "" && [string match *__conb_* [[$source getMaster] getName]]} {
+            lappend ::tied_clock_pins $name
+        } else {
+            lappend found $pin
+        }
+    }
+    return $found
 }

@@ -43,11 +43,19 @@ proc read_constraints {file} {
     }
 }
 
+# the kit's wire values; a router hook may then tie estimates to the extraction rules
+proc read_wire_rc {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {$::env(RC_HOOK) ne ""} {
+        source $::env(RC_HOOK)
+    }
+}
+
 proc load_stage {name} {
     read_libraries
     read_db $::build/$name.odb
     read_constraints $::env(FUNC_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_wire_rc
 }
 
 proc save_stage {name} {

@@ -19,8 +19,9 @@ export SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lef)
 export SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro)_TT_1p8V_25C.lib)
 
 # synthesis
-# plain flops only, so that each one has a scan twin; the scan cells come in after the floorplan
-export DONT_USE_CELLS = *lpflow* *probe* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp*
+# plain flops only, so that each one has a scan twin; the scan cells come in after the floorplan.
+# and2_0 next to some cells breaks the npc spacing rule (npc.2) in the GDS.
+export DONT_USE_CELLS = *lpflow* *probe* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__and2_0
 export SYNTH_THREADS = 8
 
 # floorplan
@@ -58,6 +59,7 @@ export FLOW_THREADS = 8
 export SCAN_CHAINS = 8
 export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 export SCAN_BUFFER_CELL = sky130_fd_sc_hd__buf_4
+export SCAN_OUT_CELL = sky130_fd_sc_hd__and2_4
 
 # equivalence
 export CLOCK_PORTS = core_clk fb_clk_i apb_clk scan_clk

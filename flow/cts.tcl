@@ -97,8 +97,11 @@ $driver setPlacementStatus PLACED
 # leaf, while the DAC registers must stay near the mean arrival of the tree. The leaf is
 # hung from a higher net of the same polarity, with a pad cell where that helps, so that
 # the registers arrive as early as they may, DAC_LEAF_ADVANCE ahead of the mean at ss.
+# The pad stands at the driver of the higher net and drives the long wire itself, and a
+# choice that makes any other sink later or the leaf's edge slower is refused, because the
+# wire to the south edge would otherwise slow a whole quarter of the tree.
 set sum 0.0
-set sinks [all_registers -clock core_clk -clock_pins]
+set sinks [clock_sinks core_clk]
 foreach pin $sinks {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
 }
@@ -107,6 +110,21 @@ set probe [get_pins [get_full_name [[lindex $registers 0] findITerm CLK]]]
 set leaf_driver [[driver_of $leaf] getInst]
 $leaf_driver swapMaster [[ord::get_db] findMaster $::env(DAC_LEAF_CELL)]
 set leaf_input [lindex [input_iterms $leaf_driver] 0]
+
+set register_pins [lmap register $registers {get_full_name [$register findITerm CLK]}]
+set others {}
+foreach pin $sinks {
+    if {[get_full_name $pin] ni $register_pins} {
+        lappend others $pin
+    }
+}
+proc latest_other {} {
+    set latest 0.0
+    foreach pin $::others {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
 
 set ancestors {}
 set net [$leaf_input getNet]
@@ -126,7 +144,7 @@ proc hang_leaf {net pad} {
         $::leaf_input connect $net
         return ""
     }
-    lassign [center $::leaf_driver] x y
+    lassign [center [[driver_of $net] getInst]] x y
     set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $pad] dac_leaf_pad]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -138,13 +156,15 @@ proc hang_leaf {net pad} {
 }
 
 set original [$leaf_input getNet]
+set latest_allowed [expr {[latest_other] + 0.01}]
 set best [list [get_property $probe arrival_max_rise] $original ""]
 foreach net $ancestors {
     foreach pad [concat {{}} $::env(DAC_LEAF_PADS)] {
         set cell [hang_leaf $net $pad]
         estimate_parasitics -placement
         set arrival [get_property $probe arrival_max_rise]
-        if {$arrival >= $target && $arrival < [lindex $best 0]} {
+        if {$arrival >= $target && $arrival < [lindex $best 0]
+            && [get_property $probe slew_max_rise] <= $::env(CTS_MAX_SLEW) && [latest_other] <= $latest_allowed} {
             set best [list $arrival $net $pad]
         }
         $leaf_input connect $original
@@ -173,7 +193,7 @@ puts [format "dac leaf: %d registers on %s from %s%s, arrival %.3f ns against a 
 proc tree_latency {tree clock} {
     set mux [[ord::get_db_block] findInst u_${tree}_clk_mux.u_cell]
     set start [get_property [get_pins [get_full_name [$mux findITerm X]]] arrival_max_rise]
-    set sinks [all_registers -clock $clock -clock_pins]
+    set sinks [clock_sinks $clock]
     set sum 0.0
     foreach pin $sinks {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]

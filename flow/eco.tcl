@@ -27,12 +27,16 @@ proc cell_state {} {
 }
 
 # repair
-# Slew and load are repaired with margins before routing. Here only timing is repaired,
-# because a buffer on a long net reroutes its neighbourhood too. Legalization leaves legal
-# cells on their sites, so only new and resized cells move.
+# Legalization leaves legal cells on their sites, so only new and resized cells move.
 set before [cell_state]
 global_route -start_incremental
 if {$::env(ECO_MODE) eq "func"} {
+    # The router's antenna repeaters and the extracted wires leave slews over the limit that
+    # placement estimates did not show, so slew and load are repaired here once more, with
+    # scan_en and test_mode free as in the first repair.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    read_constraints $::env(FUNC_SDC)
     repair_timing -setup -setup_margin 0
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

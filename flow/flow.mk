@@ -10,40 +10,50 @@ export SIGNOFF_SDC_DIR = /opt/signoff
 
 LOGS = $(BUILD_DIR)/logs
 NETLIST = $(SYNTH_OUT)/$(DESIGN_TOP).v
-STAGE_INPUTS = flow/common.tcl flow/config.mk $(FUNC_SDC)
+STAGE_INPUTS = flow/common.tcl flow/config.mk $(FUNC_SDC) $(RC_HOOK)
 CHECK_LEFS = $(SC_LEF) $(SRAM_LEFS)
+
+# Each source input stands behind a checksum file that is rewritten only when the file's
+# content changes, so a stage is redone on new content and never on a new date alone.
+SUMS = $(BUILD_DIR)/sums
+sums = $(patsubst %,$(SUMS)/%.sum,$(1))
+$(SUMS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.$$$$ && { cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
+FORCE:
+.PHONY: FORCE
 
 # runs a command with its output in a log; on failure the end of the log is shown.
 logged = mkdir -p $(LOGS) && { $(2); } > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
 
 # run-time sram views
-$(BUILD_DIR)/views/.made: scripts/flow_sram_views.py
+$(BUILD_DIR)/views/.made: $(call sums,scripts/flow_sram_views.py)
 	python3 scripts/flow_sram_views.py --kit $(SRAM_KIT) --out $(SRAM_VIEWS)
 	touch $@
 
 # synthesis
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/config.mk $(BUILD_DIR)/views/.made
+$(NETLIST): $(call sums,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/config.mk) $(BUILD_DIR)/views/.made
 	$(call logged,synth,$(SYNTHESIS))
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_OUT)/synth_results.txt
 
 # floorplan size from the netlist
-$(BUILD_DIR)/floorplan_size.tcl: $(NETLIST) scripts/flow_area.py flow/config.mk
+$(BUILD_DIR)/floorplan_size.tcl: $(NETLIST) $(call sums,scripts/flow_area.py flow/config.mk)
 	python3 scripts/flow_area.py --netlist $(NETLIST) --lef $(CHECK_LEFS) --config flow/config.mk --tcl $@
 
 # layout stages
-$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/floorplan_size.tcl flow/floorplan.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/floorplan_size.tcl $(call sums,flow/floorplan.tcl $(STAGE_INPUTS))
 	$(call logged,1_floorplan,$(PLACE_ROUTE) flow/floorplan.tcl)
-$(BUILD_DIR)/2_macros.odb: $(BUILD_DIR)/1_floorplan.odb flow/macros.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/2_macros.odb: $(BUILD_DIR)/1_floorplan.odb $(call sums,flow/macros.tcl $(STAGE_INPUTS))
 	$(call logged,2_macros,$(PLACE_ROUTE) flow/macros.tcl)
-$(BUILD_DIR)/3_pins.odb: $(BUILD_DIR)/2_macros.odb flow/pins.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/3_pins.odb: $(BUILD_DIR)/2_macros.odb $(call sums,flow/pins.tcl $(STAGE_INPUTS))
 	$(call logged,3_pins,$(PLACE_ROUTE) flow/pins.tcl)
-$(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/3_pins.odb flow/grid.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/3_pins.odb $(call sums,flow/grid.tcl $(STAGE_INPUTS))
 	$(call logged,4_grid,$(PLACE_ROUTE) flow/grid.tcl)
-$(BUILD_DIR)/5_scan.odb: $(BUILD_DIR)/4_grid.odb flow/scan_swap.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/5_scan.odb: $(BUILD_DIR)/4_grid.odb $(call sums,flow/scan_swap.tcl $(STAGE_INPUTS))
 	$(call logged,5_scan,$(PLACE_ROUTE) flow/scan_swap.tcl)
-$(BUILD_DIR)/6_global_place.odb: $(BUILD_DIR)/5_scan.odb flow/place.tcl flow/scan_stitch.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/6_global_place.odb: $(BUILD_DIR)/5_scan.odb $(call sums,flow/place.tcl flow/scan_stitch.tcl $(STAGE_INPUTS))
 	$(call logged,6_global_place,$(PLACE_ROUTE) flow/place.tcl)
-$(BUILD_DIR)/7_placed.odb: $(BUILD_DIR)/6_global_place.odb flow/detail_place.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/7_placed.odb: $(BUILD_DIR)/6_global_place.odb $(call sums,flow/detail_place.tcl $(STAGE_INPUTS))
 	$(call logged,7_placed,$(PLACE_ROUTE) flow/detail_place.tcl)
 
 synth: $(NETLIST)

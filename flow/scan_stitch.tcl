@@ -61,9 +61,11 @@ foreach tree $trees {
 set total [llength $order]
 puts "scan: $total flops in trees [join [lmap tree $trees {format "%s %d" $tree [llength [dict get $flops $tree]]}] {, }]"
 
-# a chain must not end on the first stage of a synchronizer, whose output then reaches a port.
+# The first stage of a synchronizer must feed its second stage alone. A chain therefore
+# never ends on one, where its output reaches a port, nor leaves its tree after one, where
+# it would feed a lockup latch.
 proc first_stage {inst} {
-    if {![regexp {^(.*u_sync_[^.]*)\.} [$inst getName] -> prefix]} {
+    if {![regexp {^(.*)\.sync1_q} [$inst getName] -> prefix]} {
         return 0
     }
     set q [[$inst findITerm Q] getNet]
@@ -76,6 +78,14 @@ proc first_stage {inst} {
         }
     }
     return 0
+}
+
+for {set index 1} {$index < $total} {incr index} {
+    lassign [lindex $order $index] tree inst
+    set next_tree [expr {$index + 1 < $total ? [lindex $order $index+1 0] : ""}]
+    if {$next_tree ne $tree && [first_stage $inst] && [lindex $order $index-1 0] eq $tree} {
+        set order [lreplace $order $index-1 $index [lindex $order $index] [lindex $order $index-1]]
+    }
 }
 
 proc output_net {inst pin} {
@@ -137,26 +147,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # the scan output is driven by its own buffer; the tie that held it low goes once unused.
+    # The scan output is driven through an AND gate with test_mode, so that it stays low
+    # outside test as in the RTL, where the last flop of a chain may hold an unknown value.
+    # Whatever drove the port before goes, and the tie that held it low once unused.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver ""
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver $iterm
+            set old [$iterm getInst]
+            $iterm disconnect
+            if {[string match *__buf_* [[$old getMaster] getName]]} {
+                odb::dbInst_destroy $old
+            }
         }
     }
-    if {$driver ne "" && [string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
-        set tie_net [[[$driver getInst] findITerm A] getNet]
-        [[$driver getInst] findITerm A] connect $previous
-    } else {
-        set tie_net [expr {$driver eq "" ? "NULL" : $port_net}]
-        if {$driver ne ""} {
-            $driver disconnect
-        }
-        set buffer [new_cell $::env(SCAN_BUFFER_CELL) "scan_out_buffer_$chain" $previous_inst]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $port_net
-    }
+    set gate [new_cell $::env(SCAN_OUT_CELL) "scan_out_gate_$chain" $previous_inst]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    [$gate findITerm X] connect $port_net
     puts $report "chain $chain length [llength $members] trees [join $trees_seen ,] last [[lindex $members end 1] getName]"
 }
 close $report

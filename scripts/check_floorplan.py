@@ -280,7 +280,8 @@ def check_chains(design, library, settings, report):
 
     flops = {name for name, part in design.components.items() if part["master"].startswith("sky130_fd_sc_hd__sdf")}
 
-    # the scan inputs that a net reaches, through the buffers and inverters of repair
+    # the scan inputs that a net reaches, through the buffers and inverters of repair and
+    # the gate at each scan output
     def reached(net, depth=0):
         found = []
         for component, pin in by_net.get(net, []):
@@ -290,7 +291,7 @@ def check_chains(design, library, settings, report):
             master = design.components[component]["master"]
             if component in flops and pin == "SCD" or master.startswith("sky130_fd_sc_hd__dl") and pin == "D":
                 found.append((component, pin))
-            elif re.search(r"__(buf|clkbuf|inv|clkinv)_", master) and pin == "A" and depth < 16:
+            elif re.search(r"__(buf|clkbuf|inv|clkinv|and2)_", master) and pin == "A" and depth < 16:
                 out = pins_of[component].get("X", pins_of[component].get("Y"))
                 found += reached(out, depth + 1)
         return found

@@ -34,10 +34,14 @@ for corner in corners:
         rows.extend(csv.DictReader(stream, delimiter="\t"))
 
 failures = []
+notes = []
 lines = ["corner\tclock\tsinks\tmacro_pins\tinsertion_ns\tskew_ns\tearly_to_late_ns\tworst_slew_ns\tlast_sink"]
 for corner, name in corners.items():
     for clock, (insertion_limit, skew_limit) in limits.items():
-        sinks = [row for row in rows if row["corner"] == corner and row["clock"] == clock]
+        sinks = [row for row in rows if row["corner"] == corner and row["clock"] == clock and row["late_ns"] != "tied"]
+        tied = [row["pin"] for row in rows if row["corner"] == corner and row["clock"] == clock and row["late_ns"] == "tied"]
+        if tied:
+            notes.append(f"{name} {clock}: {len(tied)} clock pins tied to a constant, not counted ({', '.join(sorted(tied)[:3])}{' ...' if len(tied) > 3 else ''})")
         if not sinks:
             failures.append(f"{name} {clock}: no sinks timed")
             continue
@@ -59,10 +63,14 @@ with open(args.out, "w") as report:
     report.write(f"# {args.stage}: late arrival at every register and SRAM clock pin, derates included.\n")
     report.write("# Skew is the spread of late arrivals, early_to_late the latest late less the earliest early.\n")
     report.write("\n".join(lines) + "\n")
+    for line in notes:
+        report.write(f"# note: {line}\n")
     for line in failures:
         report.write(f"# FAIL {line}\n")
 
 print("\n".join(lines))
+for line in notes:
+    print(f"note: {line}")
 for line in failures:
     print(f"FAIL  {line}")
 print(f"clock report: {'FAIL' if failures else 'PASS'}")

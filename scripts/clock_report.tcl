@@ -8,9 +8,12 @@ load_parasitics $::env(CLOCK_CORNER)
 set table [open $::env(CLOCK_OUT) w]
 puts $table "corner\tclock\tpin\tearly_ns\tlate_ns\tslew_ns"
 foreach clock $::env(CLOCK_TREES) {
-    set sinks [all_registers -clock $clock -clock_pins]
+    set sinks [clock_sinks $clock]
     if {![llength $sinks]} {
         fail "$clock reaches no register"
+    }
+    foreach name $::tied_clock_pins {
+        puts $table [format "%s\t%s\t%s\ttied\ttied\ttied" $::env(CLOCK_CORNER) $clock $name]
     }
     foreach pin $sinks {
         set early [get_property $pin arrival_min_rise]
