@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include flow/backend.mk
+include tests/reset_x.mk
 
 SIGNOFF_CONFIG = signoff/dpd.toml
 REF_BUILD = build/tb-ref
@@ -10,7 +11,8 @@ help:
 	@echo "make test        checks that run on every landing (about 6 minutes)"
 	@echo "make model-test  reference model tests"
 	@echo "make ref-check   reference checker against the model's vectors"
-	@echo "make bench       sign-off's lock, design, bench and mutants checks"
+	@echo "make bench       sign-off's lock, design, bench, coverage and mutants checks"
+	@echo "make reset-x     four-state check that no control output is unknown after reset"
 	@echo "make flow-ci     synthesis and the flow through placement, with its checks"
 	@echo "make signoff     every stage to GDS and views, the project's checks and the whole sign-off"
 
@@ -30,9 +32,9 @@ ref-check:
 
 # sign-off's function checks on the rtl
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-TEST_TARGETS = model-test ref-check bench flow-ci
+TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench flow-ci
 
 # each target is run and counted, so that one failure does not hide the others
 test:
@@ -47,7 +49,7 @@ test:
 # every stage to the GDS and views, the project's own checks, then the whole sign-off;
 # the own checks' misses stand in signoff/pending, so they do not stop the sign-off
 signoff: final views
-	-$(MAKE) --no-print-directory backend-checks
+	-$(MAKE) --no-print-directory -k backend-checks
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dpd
 
 .PHONY: help model-test ref-check bench test signoff

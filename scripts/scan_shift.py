@@ -107,7 +107,7 @@ with open(f"{work}/files.f", "w") as stream:
 
 if os.path.exists(f"{work}/shift.txt"):
     os.remove(f"{work}/shift.txt")
-run = subprocess.run(shlex.split(args.simulator) + ["-f", f"{work}/files.f", "--top", "scan_shift_tb", "--seed", "1"],
+run = subprocess.run(shlex.split(args.simulator) + [f"{work}/files.f", "scan_shift_tb"],
                      cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 with open(f"{work}/simulation.log", "w") as log:
     log.write(run.stdout)
