@@ -48,7 +48,7 @@ test:
 
 # every stage to the GDS and views, the project's own checks, then the whole sign-off;
 # the own checks' misses stand in signoff/pending, so they do not stop the sign-off
-signoff: final views
+signoff: final views $(BUILD_DIR)/handoff/.made
 	-$(MAKE) --no-print-directory -k backend-checks
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dpd
 

@@ -106,8 +106,14 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 # hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# apb to feedback crossing
-# only scan passes here, from the last apb flop of a chain through its lockup latch into the feedback flops
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks fb_clk_i]
+# core to feedback crossing
+# only scan passes here, from the last core_clk flop of a chain through its lockup latch into the feedback flops
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fb_clk_i]
 # hold has no meaning between asynchronous clocks
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks fb_clk_i]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fb_clk_i]
+
+# feedback to apb crossing
+# only scan passes here, from the last feedback flop of a chain through its lockup latch into the apb flops
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fb_clk_i] -to [get_clocks apb_clk]
+# hold has no meaning between asynchronous clocks
+set_false_path -hold -from [get_clocks fb_clk_i] -to [get_clocks apb_clk]

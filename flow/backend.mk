@@ -1,6 +1,6 @@
 # BACKEND_DIR=build/backend runs these stages on a copy of the placed design
 BACKEND_DIR ?= $(BUILD_DIR)
-BACKEND_THREADS ?= 7
+BACKEND_THREADS ?= 8
 export BACKEND_DIR
 BACKEND_LOGS = $(BACKEND_DIR)/logs
 BACKEND_REPORTS = $(BACKEND_DIR)/reports
@@ -105,6 +105,22 @@ $(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl)
 	$(call backend_logged,views_slow,VIEW_CORNER=slow $(PLACE_ROUTE) flow/views.tcl)
 	$(call backend_logged,views_fast,VIEW_CORNER=fast $(PLACE_ROUTE) flow/views.tcl)
 
+# hand-off copies of the views, with the generator named in place of the tool's header line;
+# make handoff renews the committed copies, which sign-off holds equal to the built ones
+HANDOFF = handoff
+HANDOFF_VIEWS = $(DESIGN_TOP).lef $(DESIGN_TOP).ss_100C_1v60.lib $(DESIGN_TOP).ff_n40C_1v95.lib
+$(BUILD_DIR)/handoff/.made: $(FINAL)/$(DESIGN_TOP).lef
+	mkdir -p $(BUILD_DIR)/handoff
+	for view in $(HANDOFF_VIEWS); do \
+	    sed -e '1s|^# generated-by: .*|# written by make handoff from flow/views.tcl|' \
+	        -e '1s|^/\* generated-by: .*|/* written by make handoff from flow/views.tcl */|' \
+	        $(FINAL)/$$view > $(BUILD_DIR)/handoff/$$view; \
+	done
+	touch $@
+handoff: $(BUILD_DIR)/handoff/.made
+	mkdir -p $(HANDOFF)
+	cp $(addprefix $(BUILD_DIR)/handoff/,$(HANDOFF_VIEWS)) $(HANDOFF)/
+
 cts: $(BACKEND_DIR)/10_feedback_lanes.odb
 route: $(BACKEND_DIR)/13_routed.odb
 final: $(FINAL_DEF) $(FINAL_GDS)
@@ -151,5 +167,5 @@ utilization-bad: $(FINAL_DEF)
 backend-checks: clock-report port-sheet scan-shift utilization reset-x-netlist
 backend-checks-bad: clock-report-bad port-sheet-bad scan-shift-bad utilization-bad reset-x-netlist-bad
 
-.PHONY: cts route final views clock-report port-sheet scan-shift utilization \
+.PHONY: handoff cts route final views clock-report port-sheet scan-shift utilization \
     clock-report-bad port-sheet-bad scan-shift-bad utilization-bad backend-checks backend-checks-bad

@@ -49,10 +49,12 @@ foreach inst [$block getInsts] {
 }
 
 # order
-# the flops of each tree follow a serpentine of 40 um stripes, the smaller trees first, and the
-# whole order is cut into chains of equal length.
+# The flops of each tree follow a serpentine of 40 um stripes, the largest tree first, and the
+# whole order is cut into chains of equal length. Every scan input then leads into core_clk
+# flops, which time it against its own clock in the functional mode, while the smaller trees
+# end the last chain, whose output the test_mode gate holds.
 set order {}
-set trees [lsort -command {apply {{a b} {expr {[llength [dict get $::flops $a]] - [llength [dict get $::flops $b]]}}}} [dict keys $flops]]
+set trees [lsort -command {apply {{a b} {expr {[llength [dict get $::flops $b]] - [llength [dict get $::flops $a]]}}}} [dict keys $flops]]
 foreach tree $trees {
     foreach entry [lsort -integer -index 2 [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops $tree]]]] {
         lappend order [list $tree [lindex $entry 3]]

@@ -31,5 +31,5 @@ extract_parasitics -ext_model_file $rules
 write_spef $final/$top.$name.spef
 write_timing_model -library_name ${top}_$name $final/$top.$name.lib
 if {$corner eq "slow"} {
-    write_abstract_lef $final/$top.lef
+    write_abstract_lef -bloat_occupied_layers $final/$top.lef
 }
