@@ -67,3 +67,13 @@ stands beside this table.
      - 0 router markers
      - 801,215 (after repair)
      - First full pass
+   * - 2026-12-23
+     - four terms, final
+     - GDS, views
+     - +0.027
+     - 0
+     - +0.083
+     - over adjusted capacity only
+     - 12 (npc.2, m3.7)
+     - 644,708 (68,945 cells)
+     - Four-term pass

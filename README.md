@@ -9,12 +9,13 @@ the amplifier feedback, aligns them, and adapts its weights by block LMS with
 indirect learning. Software controls it over APB3. The specification is
 doc/plan.rst and the ports and registers are in doc/interface.rst.
 
-![placed block](runs/2026-12-23-placed.png)
+![routed block](runs/2026-12-23-routed.png)
 
-The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement are in place and run in CI. A first full
-pass through clock trees, routing and the GDS was signed off with misses
-(run record First full pass), on a layout older than the RTL.
+The block is **not signed off**. The whole sign-off on the four-term layout
+leaves two checks open, electrical (slew on 516 pins at ss) and DRC (12
+markers), and the project's own clock report and port sheet miss their
+budgets (run record Four-term pass). Every miss stands in signoff/pending.
+The RTL is frozen as of the commit "SRAM port 1 clock tied low" (runs/).
 
 ## Targets and results
 
@@ -25,37 +26,39 @@ Figures come from the runs named, recorded in runs/ in the commit that last chan
 | modem-to-DAC latency | at most 11 cycles | 10 | bench, test=transmit |
 | transmit throughput | 1 sample per cycle | 1.0 | bench, test=workload |
 | LMS pass | at most 10 cycles per sample | 5.02 | bench, test=workload |
-| size | about 40,000 cells, NUM_TERMS 4 to 6 | 44,495 cells with NUM_TERMS = 4 | Size at the first synthesis |
-| SRAM area | 2,467,000 µm² | 2,467,020 µm² | Trial placement |
-| starting utilization | 46% | 45.90% | Trial placement |
-| aspect ratio, long side south | 1.5 : 1 | 3,088.9 x 2,059.0 µm core | Trial placement |
-| setup at ss_100C_1v60, placed, ideal clocks | worst slack no worse than -0.55 ns at this stage | -0.21 ns (density 0.40) | Trial placement |
-| setup after routing, both modes and corners | no negative slack | +0.03 ns (func, ss) | First full pass, six-term layout |
-| hold after routing, both modes and corners | no negative slack | func +0.09 ns (ff); shift -1.54 ns (ss), open | First full pass, six-term layout |
-| routing | no router marker, signals on met1 to met4 | 0 markers | First full pass, six-term layout |
-| antenna | no violation | 0 | First full pass, six-term layout |
-| clock-pin slew at tt | at most 150 ps | 270 ps, open | First full pass, six-term layout |
-| core_clk tree | insertion at most 3.5 ns, skew at most 0.7 ns | not measured by the project's script yet | |
-| fb_clk_i tree | insertion at most 3.0 ns, skew at most 0.5 ns | not measured by the project's script yet | |
-| DAC lanes at the pins | 0.65 to 3.56 ns after dac_clk_o, spread at most 1.0 ns | not measured yet | |
-| feedback lanes | pin-to-flop within 0.6 ns of fb_clk_i insertion | not measured yet | |
-| static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS | clean | not run on a finished GDS yet | |
+| coverage | 90% of lines and branches | 99.2%, 99.2% | Four-term pass |
+| size | about 40,000 cells, NUM_TERMS 4 to 6 | 44,297 cells with NUM_TERMS = 4 | Four-term pass |
+| SRAM area | 2,467,000 µm² | 2,467,020 µm² | Four-term pass |
+| starting utilization | 46% | 45.90% (scan area), die 3,109.14 x 2,080.80 µm, 6,469,498 µm² | Four-term pass |
+| setup, both modes, ss/tt/ff | no negative slack | +0.027 ns (func, ss) | Four-term pass |
+| hold, both modes, ss/tt/ff | no negative slack | +0.083 ns (shift, ff) | Four-term pass |
+| routing | no router marker, signals on met1 to met4 | 0 markers | Four-term pass |
+| antenna | no violation | 0 | Four-term pass |
+| slew and capacitance | Liberty and SDC limits | 516 slew, 8 capacitance misses at ss, open | Four-term pass |
+| clock-pin slew at tt | at most 150 ps | 103 ps | Four-term pass |
+| core_clk tree at ss | insertion at most 3.5 ns, skew at most 0.7 ns | 3.873 ns (open), 0.201 ns | Four-term pass, clock report |
+| fb_clk_i tree at ss | insertion at most 3.0 ns, skew at most 0.5 ns | 1.562 ns, 0.104 ns | Four-term pass, clock report |
+| DAC lanes at the pins | 0.65 (ff) to 3.56 ns (ss) after dac_clk_o, spread at most 1.0 ns | 0.924 to 3.561 ns (1 ps over, open), spread 0.246 ns | Four-term pass, port sheet |
+| feedback lanes | pin-to-flop within 0.6 ns of fb_clk_i insertion | within 0.137 ns | Four-term pass, port sheet |
+| scan chains | every chain shifts a pattern through | 8 of 8 | Four-term pass, scan shift |
+| outputs after reset | no unknown control output | none, RTL and final netlist | Four-term pass, reset check |
+| power (workload, tt) | | 150.4 mW | Four-term pass |
+| static IR drop | 3% per rail | 0.34% | Four-term pass |
+| DRC | clean | 12 markers (npc.2, m3.7), open | Four-term pass |
+| LVS | clean | clean | Four-term pass |
 
 ## Closed and open
 
 Closed: the specification and the review table (doc/design_review.rst), a
-bit-exact reference model (model/), the RTL at full size, a self-checking
-testbench of twelve runs that passes in the sign-off command's bench check,
-mutants caught above the bars, constraints for both modes, and the flow from
-synthesis through detailed placement with its floorplan and scan checks and
-an equivalence proof of the placed netlist.
+bit-exact reference model (model/), the RTL at full size and frozen, a
+self-checking testbench of twelve runs, coverage and mutants above their
+bars, constraints for both modes, the flow from synthesis to GDS with scan,
+clock trees, port lanes, routing, an ECO in each mode and hand-off views
+(handoff/), equivalence, gate simulation, power, IR drop and LVS.
 
-Open: a full pass on the four-term placement, shift-mode hold, slew on the
-scan_en tree and clock leaves, the project's clock, lane and scan-shift
-reports, DRC and LVS of a finished GDS, power and IR drop, the hand-off views
-and RTL freeze. Coverage is 99.2% of lines and branches but is not yet held
-in CI. Known misses stand in signoff/pending.
+Open: core_clk insertion, one DAC lane by 1 ps, slew on repair buffers round
+the crowded logic, and 12 DRC markers. The logic sits west of centre and
+the placement has not been spread yet.
 
 ## Use
 
@@ -66,10 +69,12 @@ with the packages in model/requirements.txt runs the model.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks of every landing: model tests, the reference checker against the model's vectors, sign-off's lock, design, bench and mutants checks, and the flow through placement with its checks, equivalence and the early sign-off |
+| `make test` | the checks of every landing: model tests, the reference checker against the model's vectors, the four-state reset check and its bad case, sign-off's lock, design, bench, coverage and mutants checks, and the flow through placement with its checks, equivalence and the early sign-off |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement into build/dpd/ |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make picture` | a layout picture of the placed design |
+| `make signoff` | every stage to the GDS and views, the project's clock report, port sheet, scan shift, utilization and netlist reset check, then the whole sign-off |
+| `make handoff` | copies the built LEF and Liberty views into handoff/ |
 
 build/ holds every generated file, and nothing in it is committed. Runs and
 their records are in runs/.
