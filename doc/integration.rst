@@ -89,7 +89,10 @@ with its own buffer tree.
 Status
 ------
 
-The block is not signed off. The flow runs from synthesis through detailed
-placement with its checks, and clock trees, routing and the GDS are being
-brought up. Hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF and
-SDC) come from one signed-off run, and none is released yet.
+The block is not signed off. The flow runs from synthesis to the GDS, and the
+whole sign-off of the four-term layout leaves slew and DRC open (run record
+Four-term pass). The LEF abstract and the Liberty views at ss_100C_1v60 and
+ff_n40C_1v95 of that layout are in handoff/. The abstract blocks every layer
+that the block uses, so the top routes no wire over it. The GDS, netlist, SPEF
+and SDC are built by make signoff into build/dpd/final/. None of these is
+released until a run is signed off.
