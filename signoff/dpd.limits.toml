@@ -95,3 +95,9 @@ max = 10
 [[goal]]
 figure = "macro_area_um2"
 min = 2467000
+
+# outline at RTL freeze: 3,109.14 x 2,080.80 um, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6469000
+max = 6470000
