@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/feed.mk
 include flow/backend.mk
 include tests/reset_x.mk
 
@@ -34,7 +35,7 @@ ref-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench flow-ci
+TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench flow-ci feed-points-check feed-points-check-bad
 
 # each target is run and counted, so that one failure does not hide the others
 test:
