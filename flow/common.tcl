@@ -51,11 +51,14 @@ proc read_wire_rc {} {
     }
 }
 
+# the cells that synthesis may not use are barred in every stage, since placement and repair
+# resize and add cells too
 proc load_stage {name} {
     read_libraries
     read_db $::build/$name.odb
     read_constraints $::env(FUNC_SDC)
     read_wire_rc
+    set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc save_stage {name} {
