@@ -50,7 +50,8 @@ export POWER_NET = VPWR
 export GROUND_NET = VGND
 
 # placement
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.22
+export PLACE_OPTIONS = -timing_driven
 export SIGNAL_LAYERS = met1-met4
 export CLOCK_LAYERS = met3-met4
 export FLOW_THREADS = 8

@@ -100,7 +100,7 @@ puts "placed bands: [llength $banded] read registers"
 
 # global placement
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY)
 
 # scan chains
 source flow/scan_stitch.tcl
