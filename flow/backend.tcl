@@ -16,6 +16,12 @@ proc load_corners {name {sdc ""}} {
     read_wire_rc
 }
 
+# Port budgets refer to the register nearest the mean clock arrival, which the constraints
+# pick when they are read, so a stage reads them again once its wires have parasitics.
+proc reread_constraints {{sdc ""}} {
+    read_constraints [expr {$sdc eq "" ? $::env(FUNC_SDC) : $sdc}]
+}
+
 proc load_corner {name corner} {
     read_liberty [expr {$corner eq "fast" ? $::env(LIB_FAST) : $::env(LIB_SLOW)}]
     foreach sram $::env(SRAM_LIBS) {

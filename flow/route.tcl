@@ -13,6 +13,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # global route
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+reread_constraints
 report_worst_slack -max > $build/reports/global_route_slack.txt
 report_worst_slack -min >> $build/reports/global_route_slack.txt
 
@@ -31,7 +32,7 @@ if {[catch {check_placement -verbose} message]} {
 # The antenna repair also puts repeaters on long nets, which leaves their inputs over the
 # slew limit, so slew and load are repaired once after it. Diodes alone would crowd the rows
 # at the SRAM pins and slow detailed routing badly.
-repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}$::env(ANTENNA_OPTIONS)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement

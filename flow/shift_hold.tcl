@@ -10,6 +10,7 @@ router_settings
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
+reread_constraints $::env(SHIFT_SDC)
 timing_summary 12_shift_before {slow fast}
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
