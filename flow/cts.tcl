@@ -39,8 +39,21 @@ foreach iterm [$forwarded getITerms] {
     $iterm connect $root
 }
 
-# clock muxes at the centre of their loads
+# clock muxes
+# Each mux is the root of its tree, so it gets the strongest mux cell, and it stands at the
+# centre of its loads or, with CLOCK_MUX_PLACE = port, beside its functional clock pin.
 foreach mux [clock_muxes] {
+    $mux swapMaster [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+    $mux setDoNotTouch 1
+    if {$::env(CLOCK_MUX_PLACE) eq "port"} {
+        set bterm [lindex [[[$mux findITerm A0] getNet] getBTerms] 0]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - [[$mux getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [[$mux getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+        $mux setLocation $x $y
+        $mux setPlacementStatus PLACED
+        continue
+    }
     set net [[$mux findITerm X] getNet]
     set sum_x 0
     set sum_y 0
@@ -65,6 +78,9 @@ clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLE
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     fail "placement is not legal after the tree: $message"
+}
+foreach mux [clock_muxes] {
+    $mux setDoNotTouch 0
 }
 
 # Port budgets count from the mean arrival at the registers, which exists only once the tree
@@ -185,6 +201,109 @@ puts [format "dac leaf: %d registers on %s from %s%s, arrival %.3f ns against a 
     [llength $registers] [$leaf getName] [[lindex $best 1] getName] \
     [expr {$pad eq "" ? "" : " through [[$pad getMaster] getName]"}] [get_property $probe arrival_max_rise] $target]
 
+# scan clock distribution
+# scan_clk runs from its pin on the east edge to the three clock muxes. Placement left data
+# repeaters on it, which are replaced by chains of clock buffers under the tree's
+# non-default rule: a trunk west to the fb_clk_i mux, and from there one chain to the
+# apb_clk mux and one to the core_clk mux.
+proc strip_repeaters {net} {
+    set sinks {}
+    set stale {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry current inversions
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend stale $inst
+                set odd [regexp {inv} [[$inst getMaster] getName]]
+                lappend queue [list [[$inst findITerm [output_pin $inst]] getNet] [expr {$inversions + $odd}]]
+            } elseif {$inversions % 2} {
+                fail "[$inst getName] sees [$net getName] inverted"
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm connect $net
+    }
+    foreach inst $stale {
+        set output [[$inst findITerm [output_pin $inst]] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    return $sinks
+}
+
+proc clock_chain {net from to name} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set step [ord::microns_to_dbu $::env(SCAN_CLOCK_SPACING)]
+    set run_x [expr {abs($x1 - $x0)}]
+    set length [expr {$run_x + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    set master [[ord::get_db] findMaster $::env(SCAN_CLOCK_CELL)]
+    for {set index 0} {$index < $count} {incr index} {
+        set distance [expr {$index * $step}]
+        if {$distance <= $run_x} {
+            set x [expr {$x0 + ($x1 >= $x0 ? $distance : -$distance)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 >= $y0 ? $distance - $run_x : $run_x - $distance)}]
+        }
+        set cell [odb::dbInst_create [ord::get_db_block] $master ${name}_$index]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create [ord::get_db_block] ${name}_net_$index]
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        lappend ::scan_clock_cells $cell
+        lappend ::scan_clock_nets $output
+        set net $output
+    }
+    return $net
+}
+
+set scan_port [$block findBTerm scan_clk]
+set scan_clock_cells {}
+set scan_clock_nets {}
+set mux_pins {}
+foreach iterm [strip_repeaters [$scan_port getNet]] {
+    if {![string match *_clk_mux* [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] ne "A1"} {
+        fail "scan_clk reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a clock mux"
+    }
+    regexp {u_(\w+)_clk_mux} [[$iterm getInst] getName] -> tree
+    dict lappend mux_pins $tree $iterm
+}
+proc pin_point {iterm} {
+    return [center [$iterm getInst]]
+}
+set box [[lindex [$scan_port getBPins] 0] getBBox]
+set port_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+set fb_point [pin_point [lindex [dict get $mux_pins fb] 0]]
+set trunk [clock_chain [$scan_port getNet] $port_point $fb_point scan_clk_trunk]
+foreach iterm [dict get $mux_pins fb] {
+    $iterm connect $trunk
+}
+foreach tree {apb core} {
+    set end [clock_chain $trunk $fb_point [pin_point [lindex [dict get $mux_pins $tree] 0]] scan_clk_$tree]
+    foreach iterm [dict get $mux_pins $tree] {
+        $iterm connect $end
+    }
+}
+set clock_rule [[[[lindex [clock_muxes] 0] findITerm X] getNet] getNonDefaultRule]
+foreach net [concat [list [$scan_port getNet]] $scan_clock_nets] {
+    $net setSigType CLOCK
+    if {$clock_rule ne "NULL"} {
+        $net setNonDefaultRule $clock_rule
+    }
+}
+puts "scan clock: [llength $scan_clock_cells] clock buffers from the pin to the muxes"
+
 # scan clock balance
 # In shift mode scan_clk enters all three trees at their muxes. The smaller trees get delay
 # cells on their own scan_clk branch, so that their registers are clocked with those of the
@@ -251,8 +370,11 @@ foreach {tree clock} {fb fb_clk_i apb apb_clk} {
     puts [format "scan clock balance: %s tree %d cells, scan_clk at its mux %.3f ns against %.3f" \
         $tree $count [scan_arrival $tree] $target]
 }
-foreach inst $scan_cells {
+foreach inst [concat $scan_cells $scan_clock_cells] {
     $inst setDoNotTouch 1
+}
+foreach net $scan_clock_nets {
+    $net setDoNotTouch 1
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
