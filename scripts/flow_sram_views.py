@@ -6,9 +6,11 @@ import sys
 
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
-# the 0.04 ns max_transition of the port-0 address and mask buses is met by no cell and
-# stops repair at the slow corner, so the copy drops it and the constraints set the limit.
-RELAXED_BUSES = ["addr0", "wmask0"]
+# the 0.04 ns max_transition of the address and mask buses is met by no cell and stops
+# repair at the slow corner, so the copy drops it and the constraints set the limit. port 1
+# is disabled and its address is tied off, where the limit would only string buffers onto
+# the tie nets.
+RELAXED_BUSES = ["addr0", "wmask0", "addr1"]
 
 # the kit's abstract has no antenna data, so each input pin gets a gate area and the
 # router repairs long nets into the macro.
