@@ -20,8 +20,9 @@ limits = {clock: (float(insertion), float(skew)) for clock, insertion, skew in a
 rows = []
 for corner in corners:
     table = f"{args.out}.{corner}.tsv"
-    if os.path.exists(table):
-        os.remove(table)
+    for stale in (table, f"{table}.path"):
+        if os.path.exists(stale):
+            os.remove(stale)
     env = dict(os.environ, CLOCK_STAGE=args.stage, CLOCK_CORNER=corner, CLOCK_OUT=table, CLOCK_TREES=" ".join(limits))
     run = subprocess.run(shlex.split(args.router) + ["scripts/clock_report.tcl"], env=env,
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -32,6 +33,14 @@ for corner in corners:
         sys.exit(f"FAIL  clock report at {corner}: the timing session ended with {run.returncode}\n{tail}")
     with open(table) as stream:
         rows.extend(csv.DictReader(stream, delimiter="\t"))
+
+path_file = f"{args.out}.slow.tsv.path"
+if not os.path.exists(path_file):
+    sys.exit(f"FAIL  clock report: no stage report {path_file}")
+with open(path_file) as stream:
+    path_text = stream.read()
+if len(path_text.splitlines()) < 3:
+    sys.exit(f"FAIL  clock report: empty stage report {path_file}")
 
 failures = []
 notes = []
@@ -67,6 +76,9 @@ with open(args.out, "w") as report:
         report.write(f"# note: {line}\n")
     for line in failures:
         report.write(f"# FAIL {line}\n")
+    report.write("\n# latest sink of each tree at ss, stage by stage from its clock pin: arrival of the edge,\n")
+    report.write("# wire delay into the pin and cell delay from the cell's clock input, derates included.\n")
+    report.write(path_text)
 
 print("\n".join(lines))
 for line in notes:
