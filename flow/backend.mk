@@ -17,10 +17,14 @@ export PORT_REGISTER_ROWS = 5
 export CTS_MAX_SKEW = 0.4
 export CTS_MAX_SLEW = 0.2
 export CTS_BUFFERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_8
+export CLOCK_MUX_PLACE = port
 export CTS_EXTRA = -sink_clustering_size 40 -sink_clustering_max_diameter 150 -apply_ndr full
 export DAC_LEAF_CELL = sky130_fd_sc_hd__clkinv_16
 export DAC_LEAF_PADS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
-export DAC_LEAF_ADVANCE = 0.28
+export DAC_LEAF_ADVANCE = 0.05
+export SCAN_CLOCK_CELL = sky130_fd_sc_hd__clkbuf_8
+export SCAN_CLOCK_SPACING = 400
 export SCAN_BALANCE_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2
 export SCAN_BALANCE_MAX_CELLS = 12
 
@@ -30,11 +34,11 @@ export LANE_SIDE_CELL = sky130_fd_sc_hd__buf_2
 export DAC_DELAY_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_2
 export FEEDBACK_DELAY_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_2
 export LANE_MAX_DELAYS = 8
-export DAC_FAST_TARGET = 0.76
+export DAC_FAST_TARGET = 0.80
 export FEEDBACK_WINDOW = 0.6
 
 # repair
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
@@ -43,6 +47,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
+export ANTENNA_OPTIONS = -diode_only
 export ROUTE_ITERATIONS = 64
 export ROUTE_SEED = 0
 export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

@@ -99,12 +99,16 @@ foreach port [dac_ports] register $registers {
 }
 puts "dac lanes: [dict get $dac_delays]"
 
-# Lane cells and port registers keep their sizes and wires through repair.
+# Lane cells and port registers keep their sizes and wires through repair, so that no hold
+# repair lengthens one lane against the others.
 foreach inst [concat $lane_cells $registers] {
     $inst setDoNotTouch 1
 }
 foreach inst $lane_cells {
     [[$inst findITerm X] getNet] setDoNotTouch 1
+}
+foreach register $registers {
+    [[$register findITerm Q] getNet] setDoNotTouch 1
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -16,6 +16,8 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/${from}_$corner.spef
 }
+set mode_sdc [expr {$::env(ECO_MODE) eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
+reread_constraints $mode_sdc
 timing_summary ${to}_before {slow fast}
 
 proc cell_state {} {
@@ -30,16 +32,20 @@ proc cell_state {} {
 # Legalization leaves legal cells on their sites, so only new and resized cells move.
 set before [cell_state]
 global_route -start_incremental
-if {$::env(ECO_MODE) eq "func"} {
-    # The router's antenna repeaters and the extracted wires leave slews over the limit that
-    # placement estimates did not show, so slew and load are repaired here once more, with
-    # scan_en and test_mode free as in the first repair.
-    unset_case_analysis [get_ports {scan_en test_mode}]
+# Antenna diodes and the extracted wires leave slews over the limit that estimates did not
+# show, and hold cells drive weakly, so slew and load are repaired before and after the hold
+# repair of each round, with scan_en and test_mode free as in the first repair.
+proc repair_limits {} {
+    unset_case_analysis [get_ports [expr {$::env(ECO_MODE) eq "func" ? {scan_en test_mode} : {test_mode}}]]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    read_constraints $::env(FUNC_SDC)
+    reread_constraints $::mode_sdc
+}
+repair_limits
+if {$::env(ECO_MODE) eq "func"} {
     repair_timing -setup -setup_margin 0
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_limits
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -62,7 +68,7 @@ global_route -end_incremental
 puts "eco: [dict size $touched] nets rerouted"
 
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}$::env(ANTENNA_OPTIONS)
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # Extraction drops the router's patches, so the stage is saved first.

@@ -62,11 +62,20 @@ foreach port [feedback_ports] {
     }
 }
 
+# Each lane keeps its cells and wires from the pin to the flop, so that no later hold repair
+# lengthens one lane against the others.
 foreach inst [concat $lane_cells $registers] {
     $inst setDoNotTouch 1
 }
-foreach inst $lane_cells {
-    [[$inst findITerm X] getNet] setDoNotTouch 1
+foreach register $registers {
+    set net [[$register findITerm D] getNet]
+    while {1} {
+        $net setDoNotTouch 1
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} break
+        [$driver getInst] setDoNotTouch 1
+        set net [[lindex [input_iterms [$driver getInst]] 0] getNet]
+    }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
