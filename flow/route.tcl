@@ -29,9 +29,8 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # antennas, then slew and load
-# The antenna repair also puts repeaters on long nets, which leaves their inputs over the
-# slew limit, so slew and load are repaired once after it. Diodes alone would crowd the rows
-# at the SRAM pins and slow detailed routing badly.
+# The repair uses diodes alone, since its repeaters and load gates would also land on clock
+# nets. The diodes load their nets, so slew and load are repaired once after it.
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}$::env(ANTENNA_OPTIONS)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
