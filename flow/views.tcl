@@ -10,6 +10,15 @@ foreach sram $::env(SRAM_LIBS) {
 }
 read_db $final/$top.odb
 
+# parasitics
+# The timer sees an extraction only once its SPEF is read back, so the SPEF is written and
+# read before the constraints, as sign-off reads them.
+set name [expr {$corner eq "fast" ? "ff_n40C_1v95" : "ss_100C_1v60"}]
+set rules [expr {$corner eq "fast" ? $::env(RCX_RULES_FAST) : $::env(RCX_RULES_SLOW)}]
+extract_parasitics -ext_model_file $rules
+write_spef $final/$top.$name.spef
+read_spef $final/$top.$name.spef
+
 # The timing views are written from constraints without the input driving cells, which
 # would otherwise be counted into every arc of the model.
 set ::clock_tree_built 1
@@ -24,12 +33,13 @@ foreach line [split $text "\n"] {
 }
 close $bare
 read_constraints $final/views_$corner.sdc
+puts [format "views %s setup_wns %.3f hold_wns %.3f" $name [worst_slack -max] [worst_slack -min]]
 
-set name [expr {$corner eq "fast" ? "ff_n40C_1v95" : "ss_100C_1v60"}]
-set rules [expr {$corner eq "fast" ? $::env(RCX_RULES_FAST) : $::env(RCX_RULES_SLOW)}]
-extract_parasitics -ext_model_file $rules
-write_spef $final/$top.$name.spef
+# timing model
 write_timing_model -library_name ${top}_$name $final/$top.$name.lib
+
+# abstract and netlist, once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $final/$top.lef
+    write_verilog -include_pwr_gnd -remove_cells $::env(NETLIST_REMOVED_CELLS) $final/$top.pg.v
 }
