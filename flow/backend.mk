@@ -67,7 +67,7 @@ FLOORPLAN_DEF ?= $(BUILD_DIR)/1_floorplan.def
 
 # layout stages
 BACKEND_STAGES = 8_cts 9_dac_lanes 10_feedback_lanes 11_repaired 12_shift_hold 13_routed 14_eco 15_shift_eco
-$(foreach stage,$(BACKEND_STAGES),$(BACKEND_DIR)/$(stage).odb) $(FINAL_DEF) $(FINAL)/$(DESIGN_TOP).lef: FLOW_THREADS = $(BACKEND_THREADS)
+$(foreach stage,$(BACKEND_STAGES),$(BACKEND_DIR)/$(stage).odb) $(FINAL_DEF): FLOW_THREADS = $(BACKEND_THREADS)
 clock-report port-sheet clock-report-bad port-sheet-bad: FLOW_THREADS = $(BACKEND_THREADS)
 
 ifneq ($(BACKEND_DIR),$(BUILD_DIR))
@@ -100,31 +100,9 @@ $(FINAL_GDS): $(FINAL_DEF) $(call sums,scripts/stream_gds.py)
 	$(call backend_logged,gds,$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DEF) --tech $(GDS_TECH) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN_TOP) --out $@)
 
-# hand-off views, one session a corner
-$(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl)
-	$(call backend_logged,views_slow,VIEW_CORNER=slow $(PLACE_ROUTE) flow/views.tcl)
-	$(call backend_logged,views_fast,VIEW_CORNER=fast $(PLACE_ROUTE) flow/views.tcl)
-
-# hand-off copies of the views, with the generator named in place of the tool's header line;
-# make handoff renews the committed copies, which sign-off holds equal to the built ones
-HANDOFF = handoff
-HANDOFF_VIEWS = $(DESIGN_TOP).lef $(DESIGN_TOP).ss_100C_1v60.lib $(DESIGN_TOP).ff_n40C_1v95.lib
-$(BUILD_DIR)/handoff/.made: $(FINAL)/$(DESIGN_TOP).lef
-	mkdir -p $(BUILD_DIR)/handoff
-	for view in $(HANDOFF_VIEWS); do \
-	    sed -e '1s|^# generated-by: .*|# written by make handoff from flow/views.tcl|' \
-	        -e '1s|^/\* generated-by: .*|/* written by make handoff from flow/views.tcl */|' \
-	        $(FINAL)/$$view > $(BUILD_DIR)/handoff/$$view; \
-	done
-	touch $@
-handoff: $(BUILD_DIR)/handoff/.made
-	mkdir -p $(HANDOFF)
-	cp $(addprefix $(BUILD_DIR)/handoff/,$(HANDOFF_VIEWS)) $(HANDOFF)/
-
 cts: $(BACKEND_DIR)/10_feedback_lanes.odb
 route: $(BACKEND_DIR)/13_routed.odb
 final: $(FINAL_DEF) $(FINAL_GDS)
-views: $(FINAL)/$(DESIGN_TOP).lef
 
 # checks on the final layout
 clock-report: $(FINAL_DEF)
@@ -167,5 +145,7 @@ utilization-bad: $(FINAL_DEF)
 backend-checks: clock-report port-sheet scan-shift utilization reset-x-netlist
 backend-checks-bad: clock-report-bad port-sheet-bad scan-shift-bad utilization-bad reset-x-netlist-bad
 
-.PHONY: handoff cts route final views clock-report port-sheet scan-shift utilization \
+.PHONY: cts route final clock-report port-sheet scan-shift utilization \
     clock-report-bad port-sheet-bad scan-shift-bad utilization-bad backend-checks backend-checks-bad
+
+include flow/handoff.mk

@@ -1,0 +1,38 @@
+HANDOFF = handoff
+HANDOFF_BUILD = $(BUILD_DIR)/handoff
+VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+# committed views, held equal to the build by sign-off
+HANDOFF_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(corner).lib)
+
+# views that stay in the build
+HANDOFF_LARGE = $(DESIGN_TOP).pg.v $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(corner).spef)
+
+$(FINAL)/$(DESIGN_TOP).lef: FLOW_THREADS = $(BACKEND_THREADS)
+
+# abstract, netlist with supplies, SPEF and Liberty, one session a corner
+$(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl $(BACKEND_INPUTS))
+	$(call backend_logged,views_slow,VIEW_CORNER=slow $(PLACE_ROUTE) flow/views.tcl)
+	$(call backend_logged,views_fast,VIEW_CORNER=fast $(PLACE_ROUTE) flow/views.tcl)
+
+# hand-off folder, with the generator named in the first line of each committed view
+$(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(FINAL_GDS)
+	mkdir -p $(HANDOFF_BUILD)
+	for view in $(HANDOFF_VIEWS); do \
+	    sed -e '1s|^# generated-by: .*|# written by make handoff from flow/views.tcl|' \
+	        -e '1s|^/\* generated-by: .*|/* written by make handoff from flow/views.tcl */|' \
+	        $(FINAL)/$$view > $(HANDOFF_BUILD)/$$view; \
+	done
+	for view in $(FINAL_GDS) $(FINAL_NETLIST) $(addprefix $(FINAL)/,$(HANDOFF_LARGE)); do \
+	    ln -f $$view $(HANDOFF_BUILD)/ 2>/dev/null || cp $$view $(HANDOFF_BUILD)/; \
+	done
+	touch $@
+
+# make handoff renews the committed copies
+handoff: $(HANDOFF_BUILD)/.made
+	mkdir -p $(HANDOFF)
+	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_VIEWS)) $(HANDOFF)/
+
+views: $(FINAL)/$(DESIGN_TOP).lef
+
+.PHONY: handoff views
