@@ -1,5 +1,6 @@
 HANDOFF = handoff
 HANDOFF_BUILD = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BACKEND_REPORTS)/handoff
 VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
 
 # committed views, held equal to the build by sign-off
@@ -15,8 +16,15 @@ $(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl $(BACKEND_IN
 	$(call backend_logged,views_slow,VIEW_CORNER=slow $(PLACE_ROUTE) flow/views.tcl)
 	$(call backend_logged,views_fast,VIEW_CORNER=fast $(PLACE_ROUTE) flow/views.tcl)
 
+# supply pins of the abstract against the met5 straps of the DEF
+$(HANDOFF_WORK)/supply_pins.txt: $(FINAL)/$(DESIGN_TOP).lef $(call sums,scripts/lef_supply.py)
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/lef_supply.py --lef $< --def $(FINAL_DEF) --macro $(DESIGN_TOP) --layer met5 \
+	    --power $(POWER_NET) --ground $(GROUND_NET) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
 # hand-off folder, with the generator named in the first line of each committed view
-$(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(FINAL_GDS)
+$(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/supply_pins.txt $(FINAL_GDS)
 	mkdir -p $(HANDOFF_BUILD)
 	for view in $(HANDOFF_VIEWS); do \
 	    sed -e '1s|^# generated-by: .*|# written by make handoff from flow/views.tcl|' \
@@ -35,4 +43,13 @@ handoff: $(HANDOFF_BUILD)/.made
 
 views: $(FINAL)/$(DESIGN_TOP).lef
 
-.PHONY: handoff views
+# The checks of the hand-off on bad inputs must fail: the abstract loses one VPWR strap.
+handoff-bad: $(FINAL)/$(DESIGN_TOP).lef
+	mkdir -p $(HANDOFF_WORK)/bad
+	awk '/^  PIN $(POWER_NET)$$/ { pin = 1 } pin && /^ *RECT/ && !dropped { dropped = 1; next } { print }' \
+	    $(FINAL)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/bad/$(DESIGN_TOP).lef
+	! python3 scripts/lef_supply.py --lef $(HANDOFF_WORK)/bad/$(DESIGN_TOP).lef --def $(FINAL_DEF) --macro $(DESIGN_TOP) \
+	    --layer met5 --power $(POWER_NET) --ground $(GROUND_NET) > $(HANDOFF_WORK)/bad/supply_pins.txt
+	grep -q '^FAIL  $(POWER_NET): strap .* is no pin shape' $(HANDOFF_WORK)/bad/supply_pins.txt
+
+.PHONY: handoff views handoff-bad
