@@ -5,11 +5,13 @@ VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
 
 # committed views, held equal to the build by sign-off
 HANDOFF_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(corner).lib)
+CHIP_SDC = $(DESIGN_TOP).func.sdc $(DESIGN_TOP).shift.sdc
 
 # views that stay in the build
 HANDOFF_LARGE = $(DESIGN_TOP).pg.v $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(corner).spef)
 
-$(FINAL)/$(DESIGN_TOP).lef: FLOW_THREADS = $(BACKEND_THREADS)
+$(FINAL)/$(DESIGN_TOP).lef $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC)): FLOW_THREADS = $(BACKEND_THREADS)
+handoff-bad: FLOW_THREADS = $(BACKEND_THREADS)
 
 # abstract, netlist with supplies, SPEF and Liberty, one session a corner
 $(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl $(BACKEND_INPUTS))
@@ -23,8 +25,19 @@ $(HANDOFF_WORK)/supply_pins.txt: $(FINAL)/$(DESIGN_TOP).lef $(call sums,scripts/
 	    --power $(POWER_NET) --ground $(GROUND_NET) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# chip constraints of each mode, read back against the block's at ss
+chip_sdc = python3 scripts/chip_sdc.py --router "$(PLACE_ROUTE)" --stage final/$(DESIGN_TOP) \
+    --sdc $(1) --out $@ --work $(HANDOFF_WORK)/$(2)
+$(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc: $(FINAL_DEF) $(call sums,scripts/chip_sdc.py scripts/chip_sdc.tcl $(BACKEND_INPUTS))
+	mkdir -p $(HANDOFF_BUILD)
+	$(call chip_sdc,$(FUNC_SDC),func)
+$(HANDOFF_BUILD)/$(DESIGN_TOP).shift.sdc: $(FINAL_DEF) $(call sums,scripts/chip_sdc.py scripts/chip_sdc.tcl $(BACKEND_INPUTS) $(SHIFT_SDC))
+	mkdir -p $(HANDOFF_BUILD)
+	$(call chip_sdc,$(SHIFT_SDC),shift)
+
 # hand-off folder, with the generator named in the first line of each committed view
-$(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/supply_pins.txt $(FINAL_GDS)
+$(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/supply_pins.txt $(FINAL_GDS) \
+        $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC))
 	mkdir -p $(HANDOFF_BUILD)
 	for view in $(HANDOFF_VIEWS); do \
 	    sed -e '1s|^# generated-by: .*|# written by make handoff from flow/views.tcl|' \
@@ -39,17 +52,29 @@ $(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/supply_pins.t
 # make handoff renews the committed copies
 handoff: $(HANDOFF_BUILD)/.made
 	mkdir -p $(HANDOFF)
-	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_VIEWS)) $(HANDOFF)/
+	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_VIEWS) $(CHIP_SDC)) $(HANDOFF)/
 
 views: $(FINAL)/$(DESIGN_TOP).lef
 
-# The checks of the hand-off on bad inputs must fail: the abstract loses one VPWR strap.
-handoff-bad: $(FINAL)/$(DESIGN_TOP).lef
+# The checks of the hand-off on bad inputs must fail: the abstract loses one VPWR strap, the
+# chip constraints lose the modem port's input delays, and the block's constraints lose the
+# reason of each hold exception.
+handoff-bad: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc
 	mkdir -p $(HANDOFF_WORK)/bad
 	awk '/^  PIN $(POWER_NET)$$/ { pin = 1 } pin && /^ *RECT/ && !dropped { dropped = 1; next } { print }' \
 	    $(FINAL)/$(DESIGN_TOP).lef > $(HANDOFF_WORK)/bad/$(DESIGN_TOP).lef
 	! python3 scripts/lef_supply.py --lef $(HANDOFF_WORK)/bad/$(DESIGN_TOP).lef --def $(FINAL_DEF) --macro $(DESIGN_TOP) \
 	    --layer met5 --power $(POWER_NET) --ground $(GROUND_NET) > $(HANDOFF_WORK)/bad/supply_pins.txt
 	grep -q '^FAIL  $(POWER_NET): strap .* is no pin shape' $(HANDOFF_WORK)/bad/supply_pins.txt
+	grep -v 'modem_data_i' $(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc > $(HANDOFF_WORK)/bad/$(DESIGN_TOP).func.sdc
+	! python3 scripts/chip_sdc.py --router "$(PLACE_ROUTE)" --stage final/$(DESIGN_TOP) --sdc $(FUNC_SDC) \
+	    --check $(HANDOFF_WORK)/bad/$(DESIGN_TOP).func.sdc --out $(HANDOFF_WORK)/bad/unused.sdc \
+	    --work $(HANDOFF_WORK)/bad/func > $(HANDOFF_WORK)/bad/chip_sdc.txt
+	grep -q '^FAIL  modem_data_i\[0\] setup slack none ns read back' $(HANDOFF_WORK)/bad/chip_sdc.txt
+	grep -v '^# hold has no meaning' $(FUNC_SDC) > $(HANDOFF_WORK)/bad/func.sdc
+	! python3 scripts/chip_sdc.py --router "$(PLACE_ROUTE)" --stage final/$(DESIGN_TOP) --sdc $(HANDOFF_WORK)/bad/func.sdc \
+	    --out $(HANDOFF_WORK)/bad/reasons.sdc --work $(HANDOFF_WORK)/bad/reasons > $(HANDOFF_WORK)/bad/reasons.txt 2>&1
+	grep -q 'set_false_path has no reason written above it' $(HANDOFF_WORK)/bad/reasons.txt
+	test ! -e $(HANDOFF_WORK)/bad/reasons.sdc
 
 .PHONY: handoff views handoff-bad

@@ -33,6 +33,10 @@ built = "build/dpd/handoff/*.lef"
 committed = "handoff/*.lib"
 built = "build/dpd/handoff/*.lib"
 
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/dpd/handoff/*.sdc"
+
 [[timing.macro_pin]]
 name = ["u_capture.u_ubank*.u_macro/addr0*", "u_capture.u_ubank*.u_macro/wmask0*",
         "u_capture.u_ybank*.u_macro/addr0*", "u_capture.u_ybank*.u_macro/wmask0*",
