@@ -2,6 +2,7 @@ HANDOFF = handoff
 HANDOFF_BUILD = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BACKEND_REPORTS)/handoff
 VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
+TIMING_SHEET = doc/timing_sheet.rst
 
 # committed views, held equal to the build by sign-off
 HANDOFF_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(corner).lib)
@@ -10,7 +11,7 @@ CHIP_SDC = $(DESIGN_TOP).func.sdc $(DESIGN_TOP).shift.sdc
 # views that stay in the build
 HANDOFF_LARGE = $(DESIGN_TOP).pg.v $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(corner).spef)
 
-$(FINAL)/$(DESIGN_TOP).lef $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC)): FLOW_THREADS = $(BACKEND_THREADS)
+$(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/timing_sheet.rst $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC)): FLOW_THREADS = $(BACKEND_THREADS)
 handoff-bad: FLOW_THREADS = $(BACKEND_THREADS)
 
 # abstract, netlist with supplies, SPEF and Liberty, one session a corner
@@ -35,9 +36,17 @@ $(HANDOFF_BUILD)/$(DESIGN_TOP).shift.sdc: $(FINAL_DEF) $(call sums,scripts/chip_
 	mkdir -p $(HANDOFF_BUILD)
 	$(call chip_sdc,$(SHIFT_SDC),shift)
 
+# Per-lane sheet for the pad ring. The port sheet exits 1 on a missed budget, which the sheet
+# itself states, so only a sheet that was not written stops the hand-off.
+$(HANDOFF_BUILD)/timing_sheet.rst: $(FINAL_DEF) $(call sums,scripts/port_sheet.py scripts/port_sheet.tcl $(BACKEND_INPUTS))
+	mkdir -p $(HANDOFF_BUILD) $(HANDOFF_WORK)
+	rm -f $@
+	python3 scripts/port_sheet.py --router "$(PLACE_ROUTE)" --stage final/$(DESIGN_TOP) \
+	    --out $(HANDOFF_WORK)/port_sheet.txt $(DAC_BUDGET) $(FEEDBACK_BUDGET) --rst $@ || test -s $@
+
 # hand-off folder, with the generator named in the first line of each committed view
 $(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/supply_pins.txt $(FINAL_GDS) \
-        $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC))
+        $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC)) $(HANDOFF_BUILD)/timing_sheet.rst
 	mkdir -p $(HANDOFF_BUILD)
 	for view in $(HANDOFF_VIEWS); do \
 	    sed -e '1s|^# generated-by: .*|# written by make handoff from flow/views.tcl|' \
@@ -53,6 +62,7 @@ $(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/supply_pins.t
 handoff: $(HANDOFF_BUILD)/.made
 	mkdir -p $(HANDOFF)
 	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_VIEWS) $(CHIP_SDC)) $(HANDOFF)/
+	cp $(HANDOFF_BUILD)/timing_sheet.rst $(TIMING_SHEET)
 
 views: $(FINAL)/$(DESIGN_TOP).lef
 

@@ -5,6 +5,7 @@ import os
 import shlex
 import subprocess
 import sys
+import textwrap
 
 parser = argparse.ArgumentParser(description="Per-lane timing of the DAC and feedback ports, at the slow and the fast corner")
 parser.add_argument("--router", required=True, help="command that runs a Tcl script in the router")
@@ -16,6 +17,7 @@ parser.add_argument("--dac-min", type=float, required=True, help="earliest data 
 parser.add_argument("--dac-max", type=float, required=True, help="latest data after dac_clk_o at ss, ns")
 parser.add_argument("--dac-spread", type=float, required=True, help="lane-to-lane spread at one corner, ns")
 parser.add_argument("--feedback-window", type=float, required=True, help="pin-to-flop delay against insertion, ns")
+parser.add_argument("--rst", help="per-lane timing sheet for the pad ring, in reStructuredText")
 args = parser.parse_args()
 
 corners = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
@@ -34,8 +36,110 @@ for corner in corners:
         sys.exit(f"FAIL  port sheet at {corner}: the timing session ended with {run.returncode}\n{tail}")
     with open(table) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
-            rows.append({"corner": row["corner"], "lane": row["lane"], "port": row["port"],
-                         "early": float(row["early_ns"]), "late": float(row["late_ns"])})
+            if None in row or None in row.values():
+                sys.exit(f"FAIL  port sheet at {corner}: unread line in {table}: {row}")
+            rows.append(dict(row, early=float(row["early_ns"]), late=float(row["late_ns"])))
+
+
+def figure(value):
+    return f"{float(value):.3f}".rstrip("0").rstrip(".")
+
+
+def table(head, body):
+    widths = [max(len(cell) for cell in column) for column in zip(head, *body)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(head, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in body]
+    return lines + [rule, ""]
+
+
+def paragraph(*sentences):
+    return textwrap.wrap(" ".join(sentences), width=96) + [""]
+
+
+def section(title, mark):
+    return [title, mark * len(title), ""]
+
+
+def extreme(lanes, key, pick=min):
+    lane = pick(lanes, key=lambda row: float(row[key]))
+    return f"{float(lane[key]):.3f} ns (``{lane['port']}``)"
+
+
+def values(lanes, key):
+    return " and ".join(sorted({figure(row[key]) for row in lanes}, key=float))
+
+
+def write_sheet(path, rows, failures):
+    text = [f".. written by make handoff from scripts/port_sheet.py, reading {args.stage}", ""]
+    text += section("DAC and feedback port timing", "=")
+    dac = [row for row in rows if row["lane"] == "dac"]
+    feedback = [row for row in rows if row["lane"] == "feedback"]
+    text += paragraph(
+        f"The figures are read from the routed database {args.stage}.odb with parasitics extracted at each",
+        "corner, one corner in a timing session of its own, under the functional constraints.",
+        "Times are in ns and coordinates in µm, at the centre of each pin from the die's lower left corner.",
+        "A DAC lane's times count from the dac_clk_o edge at its pin, and its slack is that of the output",
+        f"delays of {values(dac, 'delay_max_ns')} ns (setup) and {values(dac, 'delay_min_ns')} ns (hold) against dac_clk_o.",
+        "A feedback lane's offset is its pin-to-flop delay less the fb_clk_i insertion at its capture flop,",
+        "the early delay against the late clock and the late delay against the early clock, and its slack",
+        f"is that of the input delays of {values(feedback, 'delay_max_ns')} ns (setup) and {values(feedback, 'delay_min_ns')} ns (hold)",
+        "against fb_clk_i at its pin. Every slack counts the clock uncertainty and the derates of the constraints.")
+
+    text += section("Clock insertion", "-")
+    text += paragraph(
+        "dac_clk_o is measured at its pin, from the core_clk edge at the core_clk pin, and fb_clk_i at the",
+        "capture flops of the feedback lanes, from the edge at the fb_clk_i pin. Early figures are those of",
+        "the setup checks and late figures those of the hold checks.")
+    body = []
+    for clock, lanes in (("dac_clk_o", dac), ("fb_clk_i", feedback)):
+        line = [f"``{clock}``"]
+        for corner in corners:
+            here = [row for row in lanes if row["corner"] == corner]
+            line += [min((row["clock_early_ns"] for row in here), key=float, default="none"),
+                     max((row["clock_late_ns"] for row in here), key=float, default="none")]
+        body.append(line)
+    text += table(["Clock"] + [f"{name} {side}" for name in corners.values() for side in ("early", "late")], body)
+
+    for corner, name in corners.items():
+        text += section(name, "-")
+        lanes = [row for row in dac if row["corner"] == corner]
+        text += table(["DAC lane", "Side", "x", "y", "Launching register", "Earliest", "Latest", "Setup slack", "Hold slack"],
+                      [[f"``{row['port']}``", row["side"], row["x_um"], row["y_um"], f"``{row['register']}``",
+                        row["early_ns"], row["late_ns"], row["setup_slack_ns"], row["hold_slack_ns"]] for row in lanes])
+        if lanes:
+            spread = max(max(row[side] for row in lanes) - min(row[side] for row in lanes) for side in ("early", "late"))
+            text += paragraph(
+                f"The DAC lanes leave from {extreme(lanes, 'early')} to {extreme(lanes, 'late', max)} after dac_clk_o,",
+                f"with a lane-to-lane spread of {spread:.3f} ns. The worst setup slack is {extreme(lanes, 'setup_slack_ns')}",
+                f"and the worst hold slack {extreme(lanes, 'hold_slack_ns')}.")
+        lanes = [row for row in feedback if row["corner"] == corner]
+        text += table(["Feedback lane", "Side", "x", "y", "Capturing register", "Early offset", "Late offset",
+                       "Setup slack", "Hold slack"],
+                      [[f"``{row['port']}``", row["side"], row["x_um"], row["y_um"], f"``{row['register']}``",
+                        row["early_ns"], row["late_ns"], row["setup_slack_ns"], row["hold_slack_ns"]] for row in lanes])
+        if lanes:
+            spread = max(row["late"] for row in lanes) - min(row["early"] for row in lanes)
+            farthest = max(lanes, key=lambda row: max(abs(row["early"]), abs(row["late"])))
+            offset = max(abs(farthest["early"]), abs(farthest["late"]))
+            text += paragraph(
+                f"The feedback lanes' offsets lie from {extreme(lanes, 'early')} to {extreme(lanes, 'late', max)},",
+                f"a lane-to-lane spread of {spread:.3f} ns, and the lane farthest from the insertion is",
+                f"``{farthest['port']}`` at {offset:.3f} ns. The worst setup slack is {extreme(lanes, 'setup_slack_ns')}",
+                f"and the worst hold slack {extreme(lanes, 'hold_slack_ns')}.")
+
+    text += section("Budgets", "-")
+    text += paragraph(
+        f"The block holds the DAC lanes to leave no earlier than {figure(args.dac_min)} ns at ff and no later",
+        f"than {figure(args.dac_max)} ns at ss after dac_clk_o, with a spread of at most {figure(args.dac_spread)} ns at each",
+        f"corner, and each feedback lane to within {figure(args.feedback_window)} ns of the fb_clk_i insertion at ss and at ff.")
+    if failures:
+        text += ["These budgets are missed:", ""] + [f"- {line}" for line in failures] + [""]
+    else:
+        text += ["Every lane meets these budgets.", ""]
+    with open(path, "w") as stream:
+        stream.write("\n".join(text).rstrip("\n") + "\n")
+
 
 failures = []
 summary = []
@@ -79,6 +183,9 @@ with open(args.out, "w") as sheet:
         sheet.write(f"# {line}\n")
     for line in failures:
         sheet.write(f"# FAIL {line}\n")
+
+if args.rst:
+    write_sheet(args.rst, rows, failures)
 
 for line in summary:
     print(line)

@@ -13,13 +13,78 @@ proc path_to {pins delay} {
     return $path
 }
 
+proc ns {seconds} {
+    return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+# pin centre in microns, and the die edge that the pin stands on
+proc pin_place {port} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set box [$port getBBox]
+    set side ""
+    foreach {edge near} [list west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+                            south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]] {
+        if {$near} {
+            set side $edge
+        }
+    }
+    if {$side eq ""} {
+        fail "[$port getName] stands on no edge of the die"
+    }
+    return [list $side [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]] \
+        [format %.2f [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]]
+}
+
+# Port delays are read back from the timer's own SDC, because a path's first arrival also
+# holds the input driving cell.
+proc port_delays {} {
+    set file $::env(SHEET_OUT).sdc
+    write_sdc $file
+    set stream [open $file]
+    set delays {}
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^set_(input|output)_delay (\S+) .*\[get_ports \{([^\}]+)\}\]$} $line -> kind value port]} {
+            continue
+        }
+        foreach side {max min} {
+            if {[string match "* -$side *" $line] || ![regexp { -(max|min) } $line]} {
+                dict set delays $port $side $value
+            }
+        }
+    }
+    close $stream
+    return $delays
+}
+set delays [port_delays]
+
+proc delay {port side} {
+    if {![dict exists $::delays $port $side]} {
+        fail "no $side delay on $port in the constraints"
+    }
+    return [format %.3f [dict get $::delays $port $side]]
+}
+
+proc instance_of {pin} {
+    set name [get_full_name $pin]
+    return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+# Each row also holds the lane's own constraints and slack, and the clock's arrival at the
+# far end of each check, the early one from the setup check and the late one from the hold
+# check.
 set sheet [open $::env(SHEET_OUT) w]
-puts $sheet "corner\tlane\tport\tearly_ns\tlate_ns"
+puts $sheet [join {corner lane port early_ns late_ns register side x_um y_um delay_max_ns delay_min_ns
+    setup_slack_ns hold_slack_ns clock_early_ns clock_late_ns} \t]
 foreach port [dac_ports] {
     set pins [get_ports [$port getName]]
-    set early [after_clock [path_to $pins min]]
-    set late [after_clock [path_to $pins max]]
-    puts $sheet [format "%s\tdac\t%s\t%.3f\t%.3f" $::env(SHEET_CORNER) [$port getName] $early $late]
+    set early [path_to $pins min]
+    set late [path_to $pins max]
+    puts $sheet [join [list $::env(SHEET_CORNER) dac [$port getName] [format %.3f [after_clock $early]] \
+        [format %.3f [after_clock $late]] [instance_of [get_property $late startpoint]] {*}[pin_place $port] \
+        [delay [$port getName] max] [delay [$port getName] min] [ns [$late slack]] [ns [$early slack]] \
+        [ns [$late target_clk_delay]] [ns [$early target_clk_delay]]] \t]
 }
 
 # Feedback lanes: pin-to-flop delay less the fb_clk_i arrival at the capture flop. Late data
@@ -36,7 +101,10 @@ foreach port [feedback_ports] {
         set early [path_to $data min]
         set late_offset [expr {[pin_to_flop $late] - [$early target_clk_delay] * 1e9}]
         set early_offset [expr {[pin_to_flop $early] - [$late target_clk_delay] * 1e9}]
-        puts $sheet [format "%s\tfeedback\t%s\t%.3f\t%.3f" $::env(SHEET_CORNER) [$port getName] $early_offset $late_offset]
+        puts $sheet [join [list $::env(SHEET_CORNER) feedback [$port getName] [format %.3f $early_offset] \
+            [format %.3f $late_offset] [instance_of [get_property $late endpoint]] {*}[pin_place $port] \
+            [delay [$port getName] max] [delay [$port getName] min] \
+            [ns [$late slack]] [ns [$early slack]] [ns [$late target_clk_delay]] [ns [$early target_clk_delay]]] \t]
     }
 }
 close $sheet

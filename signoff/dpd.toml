@@ -37,6 +37,10 @@ built = "build/dpd/handoff/*.lib"
 committed = "handoff/*.sdc"
 built = "build/dpd/handoff/*.sdc"
 
+[[rebuilt]]
+committed = "doc/timing_sheet.rst"
+built = "build/dpd/handoff/timing_sheet.rst"
+
 [[timing.macro_pin]]
 name = ["u_capture.u_ubank*.u_macro/addr0*", "u_capture.u_ubank*.u_macro/wmask0*",
         "u_capture.u_ybank*.u_macro/addr0*", "u_capture.u_ybank*.u_macro/wmask0*",
