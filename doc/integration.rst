@@ -1,98 +1,392 @@
 Integration notes
 =================
 
-The block is placed as one hard macro of level ``dpd`` (module dpd_top) with
-NUM_TERMS = 4. Its ports, registers and their timing are given in the
-interface description (doc/interface.rst), and its function, resets and
-budgets in the specification (doc/plan.rst). These notes cover what the chip
-team needs to place, supply, clock and time it.
+The DPD block goes into the chip as one hard macro of level ``dpd`` (module
+dpd_top, NUM_TERMS = 4) in sky130hd. It holds about 44,000 cells and nine
+SRAM macros. Its function, resets and budgets are given in the specification
+(doc/plan.rst), and its ports and registers in the interface description
+(doc/interface.rst). Each figure below names the run that made it. A figure
+that the release run will give is marked [release run: ...] until that run
+is recorded.
+
+Views
+-----
+
+``make handoff`` builds every view from the final database of a layout run
+into build/dpd/handoff/ and renews the committed copies of the small text
+views. ``make signoff`` builds the same folder. Sign-off's rebuilt check holds
+each committed copy equal to the one just built, so a committed view belongs
+to the layout that sign-off judged. The first line of each committed view
+names its generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Committed in
+   * - layout with fill, streamed from the final DEF (the file that DRC and
+       LVS read)
+     - dpd_top.gds
+     - build only
+   * - gate netlist without and with supply pins, fill and tap cells left out
+     - dpd_top.v, dpd_top.pg.v
+     - build only
+   * - abstract
+     - dpd_top.lef
+     - handoff/
+   * - timing models of the functional mode
+     - dpd_top.ss_100C_1v60.lib, dpd_top.ff_n40C_1v95.lib
+     - handoff/
+   * - parasitics, maximum RC at ss and minimum RC at ff
+     - dpd_top.ss_100C_1v60.spef, dpd_top.ff_n40C_1v95.spef
+     - build only
+   * - constraints of the functional and the shift mode
+     - dpd_top.func.sdc, dpd_top.shift.sdc
+     - handoff/
+   * - timing sheet of the DAC and feedback lanes
+     - timing_sheet.rst
+     - doc/
+
+The timing models and the SPEF are written from parasitics extracted on the
+routed database with the kit's maximum and minimum calibre rules. Each corner
+is written in a session of its own with only that corner's libraries loaded,
+because with both loaded the fast model takes the slow clock-to-output and
+hides hold misses. The models are written from the functional constraints
+without the input driving cells, which would otherwise be counted into every
+arc. They leave out exceptions given with -to, which bound only the clock
+crossings inside the block.
+
+The views in handoff/ are those of the layout of the run record Four-term
+pass, written by make handoff with the scripts of this revision. [release
+run: run whose views are committed]
 
 Outline and pins
 ----------------
 
-The die is a rectangle of 3,109.1 x 2,080.8 µm with its long side south, along
-the pad ring (run record Trial placement). The outline is fixed at RTL freeze.
+The die is 3,109.14 x 2,080.80 µm, with the origin at its lower left corner
+and its long side south, along the pad ring (run record Trial placement). The
+outline is fixed at RTL freeze. Signal pins stand on the die edge, on met2
+(0.14 x 0.49 µm) on the north and south edges and on met3 (0.80 x 0.30 µm) on
+the west and east edges. flow/pins.tcl places them from the floorplan alone,
+each on the nearest free track to its place in the group.
+
+The coordinates are pin centres along the edge, read from the abstract of the
+Four-term pass layout. The abstract in handoff/ is the reference, and the
+timing sheet gives the pin of each DAC and feedback lane.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
-   * - north, centre
-     - modem_data_i, modem_valid_i, core_clk, core_rst_n
-   * - south, west of centre
-     - dac_data_o[27:0] with dac_clk_o between lanes 13 and 14
-   * - south, east of centre
-     - fb_data_i[23:0] with fb_clk_i between lanes 11 and 12, fb_rst_n
-   * - west, below the u bank
-     - the APB port, apb_clk, apb_rst_n, irq
-   * - east, below the y bank
-     - scan_clk, scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - Layer
+     - Pins, in order
+     - First (µm)
+     - Last (µm)
+     - Pitch (µm)
+   * - north, y = 2,080.80
+     - met2
+     - core_clk, core_rst_n, modem_data_i[0] to [23], modem_valid_i
+     - x = 1,494.77
+     - x = 1,614.37
+     - 4.6
+   * - south, y = 0
+     - met2
+     - dac_data_o[0] to [13], dac_clk_o (x = 1,441.41), dac_data_o[14] to [27]
+     - x = 1,377.01
+     - x = 1,505.81
+     - 4.6
+   * - south, y = 0
+     - met2
+     - fb_data_i[0] to [11], fb_clk_i (x = 1,665.43), fb_data_i[12] to [23],
+       fb_rst_n
+     - x = 1,610.23
+     - x = 1,725.23
+     - 4.6
+   * - west, x = 0
+     - met3
+     - apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr[0] to
+       [15], apb_pwdata[0] to [31], apb_prdata[0] to [31], apb_pready,
+       apb_pslverr, irq
+     - y = 16.66
+     - y = 138.38
+     - 1.36 or 2.04
+   * - east, x = 3,109.14
+     - met3
+     - scan_clk, scan_en, test_mode, scan_in[0] to [7], scan_out[0] to [7]
+     - y = 35.70
+     - y = 118.66
+     - 4.08 to 4.76
 
-Signal pins are on met2 and met3. The block routes signals on met1 to met4
-only, so the chip may route over it on met5 alone.
+The block routes its signals on met1 to met4, and met5 carries only the
+supply straps. The abstract obstructs every layer from nwell to met5 over the
+whole outline, so the chip routes no wire over the block. The met5 straps are
+the block's only pins on met5 and lie inside that obstruction.
 
 Supply
 ------
 
-The supplies are VPWR and VGND, with the SRAMs' vccd1 and vssd1 joined to
-them inside the block. The block's supply pins are its horizontal met5 straps,
-1.6 µm wide at a pitch of about 27 µm, which the chip's grid must contact. The
-static IR drop budget of 3% of each rail is for the block alone, and the
-chip's own drop adds to it.
+The supplies are VPWR and VGND. The SRAMs' vccd1 and vssd1 are joined to them
+inside the block. The block's supply pins are its horizontal met5 straps,
+which the abstract gives as the pins of VPWR and VGND shape for shape as they
+stand in the DEF (make handoff checks this with scripts/lef_supply.py).
 
-Clocks and constraints
-----------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Straps
+     - Value
+   * - width
+     - 1.6 µm
+   * - pitch of each net
+     - 27.2 µm, with VPWR and VGND alternating 13.6 µm apart
+   * - extent in x
+     - 10.12 to 3,099.02 µm
+   * - VPWR
+     - 75 straps, centres at y = 38.08 to 2,050.88 µm
+   * - VGND
+     - 76 straps, centres at y = 24.48 to 2,064.48 µm
+
+The chip feeds every strap at both ends. Its met5 straps meet the block's at
+the west and east edges on the same y, and nothing above met5 can reach the
+block's straps in between. The straps end 10.12 µm inside the outline, so the
+chip's straps must reach that far into it.
+
+Sign-off's IR check feeds each strap at x = 10.92 µm and x = 3,098.22 µm
+(power.sources in signoff/dpd.toml), and runs the functional workload at
+tt_025C_1v80 with 5 mW added for each SRAM (macro_mw in
+signoff/dpd.limits.toml). The budget is 3% of each rail (54 mV of 1.8 V) for
+the block alone, from those points inward, and the chip's drop up to the
+points adds to it. The drop is [release run: static IR drop of VPWR and VGND,
+% and mV] at a power of [release run: power_mw].
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Period
-     - Note
+     - Relation
    * - core_clk
+     - core_clk, north
      - 11.111 ns
-     - master of the transmit path, the adaptation and the SRAMs
+     - master of the transmit path, the adaptation, the registers and the SRAMs
    * - dac_clk_o
+     - dac_clk_o, south
      - 11.111 ns
-     - generated on its port from core_clk, divide by 1, forwarded with the
-       DAC data
+     - core_clk forwarded with the DAC data, generated on its pin, divide by 1
    * - fb_clk_i
+     - fb_clk_i, south
      - 11.111 ns
-     - from the transceiver with the feedback data, asynchronous, up to
-       ±1,000 ppm from core_clk
+     - forwarded by the transceiver with the feedback data, asynchronous, up
+       to ±1,000 ppm from core_clk
    * - apb_clk
+     - apb_clk, west
      - 25.0 ns
      - asynchronous
    * - scan_clk
+     - scan_clk, east
      - 40.0 ns
      - shift mode only
 
-The constraints are constraints/func.sdc for the functional mode and
-constraints/shift.sdc for scan shift. Port budgets count from the mean clock
-arrival at the block's registers, or from the forwarded clock's pin for the DAC
-and feedback ports. The DAC data leave the pins between 0.65 ns (ff) and
-3.56 ns (ss) after the dac_clk_o edge, so the pad ring and package must keep
-the 7.2 ns output delay and the 0.6 ns hold that those figures assume. The
-per-lane timing sheet at both corners is written by the port sheet script from
-the routed database.
+Each functional clock passes through a clock mux at the root of its tree,
+which selects scan_clk while test_mode is 1.
+
+dac_clk_o is the muxed core clock, driven from the same clock leaf as the
+DAC output register at the south pins, so the data leave the pins one
+clock-to-output delay and one lane delay after the forwarded edge. The DAC
+port is timed against dac_clk_o at its pin with output delays of 7.2 ns and
+-0.6 ns, which the pad ring, the package and the DAC must keep. The block
+holds the data to leave between 0.65 ns (ff) and 3.56 ns (ss) after the
+dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns. Each edge of
+dac_clk_o is also held to the core_clk insertion budget of 3.5 ns at ss.
+
+fb_clk_i is timed at its pin, with input delays of 5.5 ns and 1.2 ns on
+fb_data_i. The capture flops sit at their pins on a balanced fb_clk_i tree,
+and each lane's pin-to-flop delay is matched to the tree's insertion at its
+flop within 0.6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - core_clk, at the register and SRAM clock pins (at most 3.5 ns at ss)
+     - [release run]
+     - [release run]
+   * - dac_clk_o, at its pin from the core_clk pin, early to late
+     - [release run]
+     - [release run]
+   * - fb_clk_i, at the feedback capture flops, early to late (at most 3.0 ns
+       at ss)
+     - [release run]
+     - [release run]
+
+The timing sheet (doc/timing_sheet.rst) gives the insertion of dac_clk_o and
+fb_clk_i with every lane's window and slack at both corners, from the run that
+writes the views.
+
+Constraints
+-----------
+
+The block has two timing modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+     - Block's file
+     - Chip's file
+   * - func
+     - 0
+     - 0
+     - core_clk, dac_clk_o, fb_clk_i, apb_clk
+     - constraints/func.sdc
+     - handoff/dpd_top.func.sdc
+   * - shift
+     - 1
+     - a scan_clk input
+     - scan_clk
+     - constraints/shift.sdc
+     - handoff/dpd_top.shift.sdc
+
+Port budgets count from the mean arrival of the clock at the block's
+registers, or from the forwarded clock's pin for the DAC and feedback ports
+(specification, Port budgets). The block's files take the mean from the
+sign-off command's helper (at_mean_arrival in /opt/signoff/sdc.tcl), which
+other tools do not have. The chip's files are plain SDC, written from the
+block's files by make handoff (scripts/chip_sdc.tcl). They give every budget
+as a number and every exception with its reason in a comment above it. Each
+mean arrival becomes a -reference_pin on the register whose clock arrives
+nearest the mean at ss, and a comment above its first use gives the mean at
+ss and ff and that register's offset from it. A port filter of the block's
+file is written out as the list of ports that it selects.
+
+To time the block alone, read the netlist dpd_top.v, the kit's Liberty of the
+corner and the SRAMs' typical Liberty, then the SPEF of the corner and last
+the chip's SDC of the mode. At ss the chip's files give the same setup and
+hold slack at every port, and over the whole design, as the block's files,
+within 1 ps; make handoff checks this in both modes. At ff the register
+nearest the mean is another one, so the port budgets there move by the ff
+offset in the comment (under 0.03 ns on the Four-term pass layout).
+
+At the chip, the block's ports become the pins of its instance and the
+chip's constraints replace the port delays. The budgets of the specification
+are what the chip must meet at those pins.
+
+Resets
+------
+
+The three resets are active low and asserted asynchronously. Each is
+released through a two-stage reset_sync in its own domain, and the core reset
+also through one in fb_clk_i for the FIFO's write side. The minimum lengths
+cover every clock, pipeline and handshake that a reset must clear, and are
+derived in the specification (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks that must run while it is asserted
+   * - core_rst_n
+     - 178 ns
+     - core_clk, fb_clk_i and apb_clk
+   * - fb_rst_n
+     - 89 ns
+     - core_clk and fb_clk_i
+   * - apb_rst_n
+     - 400 ns
+     - core_clk and apb_clk
+
+No order is required. Each reset acts on its own domain and reaches the others
+only through synchronizers, and the testbench applies each alone and all three
+together at their minimum lengths. At power-up all three are held until every
+clock runs, and may then be released in any order. The testbench releases
+fb_rst_n first, then core_rst_n, and apb_rst_n 37 ns later. Until the release
+of the core reset has been seen in apb_clk, every APB access completes at once
+with PSLVERR, so software reads ID until it completes without an error.
+test_mode = 1 holds the reset synchronizers' outputs inactive.
 
 Test
 ----
 
-test_mode = 1 selects scan_clk at the roots of core_clk, fb_clk_i and
-apb_clk, holds the resets inactive and disables the SRAMs. The block has eight
-scan chains from scan_in[i] to scan_out[i], stitched by placement, with
-lockup latches where a chain changes clock tree. scan_en is a scan_clk input
-with its own buffer tree.
+test_mode is static. It is 0 in functional operation, and 1 selects scan_clk
+at the roots of core_clk, fb_clk_i and apb_clk, holds the resets inactive and
+disables the SRAM chip selects. The block has eight scan chains from
+scan_in[i] to scan_out[i], stitched by placement, with a lockup latch
+(sky130_fd_sc_hd__dlxtn) wherever a chain passes between clock trees. scan_out
+is driven through an AND gate with test_mode, so it stays low outside test.
+scan_en is a scan_clk input with its own buffer tree.
 
-Status
-------
+.. list-table::
+   :header-rows: 1
 
-The block is not signed off. The flow runs from synthesis to the GDS, and the
-whole sign-off of the four-term layout leaves slew and DRC open (run record
-Four-term pass). The LEF abstract and the Liberty views at ss_100C_1v60 and
-ff_n40C_1v95 of that layout are in handoff/. The abstract blocks every layer
-that the block uses, so the top routes no wire over it. The GDS, netlist, SPEF
-and SDC are built by make signoff into build/dpd/final/. None of these is
-released until a run is signed off.
+   * - Chains
+     - Flip-flops each
+     - Clock trees
+   * - 0 to 6
+     - 716
+     - core_clk
+   * - 7
+     - 710
+     - core_clk, fb_clk_i, apb_clk
+
+The chain lengths are those of the Four-term pass layout
+[release run: chain lengths]. The project's scan shift check shifts a pattern
+through every chain of the final netlist.
+
+Scan shift runs at 25 MHz (scan_clk at 40.0 ns). The shift mode times both the
+shift and the capture paths, with every port 10 ns in and out from the mean
+scan_clk arrival. The timing models are written in the functional mode only
+and hold no shift arcs, so the chip times scan shift through the block on the
+netlist. Either dpd_top.v is timed alone with the SPEF of the corner and
+dpd_top.shift.sdc, or the chip reads the block's netlist and SPEF for its
+instance (read_spef -path) in a flat run under the chip's shift constraints.
+
+SRAM timing
+-----------
+
+The SRAM macros (eight sky130_sram_2kbyte_1rw1r_32x512_8 and one
+sky130_sram_1kbyte_1rw1r_32x256_8) have a Liberty view at the typical corner
+only (TT_1p8V_25C). Every corner times them from that view, with derates of
+10% early and late in place of the 5% on cells and nets. The figures that
+rest on it are estimates. These are the SRAM read paths from dout0 into the
+read registers, the LMS pass and the Farrow stage that follow the bank reads,
+and the write setup and hold at the macros' pins. Their address and mask pins
+are held to the design's slew limit of 0.75 ns in place of the view's 0.04 ns,
+which no cell meets.
+
+Checked and not checked
+-----------------------
+
+make handoff on the Four-term pass layout checked the following:
+
+- The abstract's VPWR and VGND pins equal the DEF's met5 straps, 75 and 76
+  of them.
+- The chip's SDC of each mode gives the same setup and hold slack at every
+  port and over the design as the block's file at ss, within 1 ps.
+- Each model, each SPEF and each table of the timing sheet was written in a
+  session with one corner loaded.
+- Sign-off's rebuilt check passes on the committed views against that build.
+
+These were not checked:
+
+- The timing models against flat timing of the netlist at the chip, which
+  sign-off does not judge.
+- The chip's SDC against the block's at ff, where the reference registers
+  differ.
+- Whether the chip's router and checker accept a strap that meets the block's
+  met5 pins inside the abstract's met5 obstruction.
+- Scan shift with a timing model, since none is written for the shift mode.
+
+The block is not signed off. The whole sign-off of the Four-term pass layout
+leaves slew and DRC open, and the port sheet misses its latest DAC time by
+1 ps on dac_data_o[10]. [release run: sign-off verdict and open items]
