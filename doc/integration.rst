@@ -201,8 +201,11 @@ clock-to-output delay and one lane delay after the forwarded edge. The DAC
 port is timed against dac_clk_o at its pin with output delays of 7.2 ns and
 -0.6 ns, which the pad ring, the package and the DAC must keep. The block
 holds the data to leave between 0.65 ns (ff) and 3.56 ns (ss) after the
-dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns. Each edge of
-dac_clk_o is also held to the core_clk insertion budget of 3.5 ns at ss.
+dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns. The functional
+constraints also hold each edge of dac_clk_o to the core_clk insertion budget
+of 3.5 ns at ss, by an output delay on dac_clk_o against core_clk. OpenSTA,
+which sign-off uses, does not time that path, because the pin carries a
+clock, so only the router's timer reads that bound.
 
 fb_clk_i is timed at its pin, with input delays of 5.5 ns and 1.2 ns on
 fb_data_i. The capture flops sit at their pins on a balanced fb_clk_i tree,
@@ -376,6 +379,10 @@ make handoff on the Four-term pass layout checked the following:
 - Each model, each SPEF and each table of the timing sheet was written in a
   session with one corner loaded.
 - Sign-off's rebuilt check passes on the committed views against that build.
+
+OpenSTA, reading the netlist and the ss SPEF of the same layout, gives the
+same worst setup and hold slack under the chip's and the block's file of each
+mode, within 0.1 ps, and reads the chip's files without the sign-off helper.
 
 These were not checked:
 
