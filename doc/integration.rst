@@ -262,9 +262,9 @@ The block has two timing modes.
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, or from the forwarded clock's pin for the DAC and feedback ports
-(specification, Port budgets). The block's files take the mean from the
-sign-off command's helper (at_mean_arrival in /opt/signoff/sdc.tcl), which
-other tools do not have. The chip's files are plain SDC, written from the
+(specification, Port budgets). The block's files take the mean from
+at_mean_arrival, a procedure of the sign-off command (/opt/signoff/sdc.tcl)
+that other tools do not have. The chip's files are plain SDC, written from the
 block's files by make handoff (scripts/chip_sdc.tcl). They give every budget
 as a number and every exception with its reason in a comment above it. Each
 mean arrival becomes a -reference_pin on the register whose clock arrives
@@ -382,7 +382,8 @@ make handoff on the Four-term pass layout checked the following:
 
 OpenSTA, reading the netlist and the ss SPEF of the same layout, gives the
 same worst setup and hold slack under the chip's and the block's file of each
-mode, within 0.1 ps, and reads the chip's files without the sign-off helper.
+mode, within 0.1 ps, and reads the chip's files without the sign-off command's
+procedures.
 
 These were not checked:
 

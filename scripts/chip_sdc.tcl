@@ -203,9 +203,9 @@ proc reference {clock} {
     return [list -clock $clock -reference_pin "\[get_pins [list [dict get $::references $clock pin]]\]"]
 }
 
-proc helper {path} {
-    if {[file tail $path] ne "sdc.tcl"} {
-        error "source $path: only the sign-off helper may be sourced"
+proc skip_source {path} {
+    if {![string match */signoff/sdc.tcl $path]} {
+        error "source $path: only the sign-off command's signoff/sdc.tcl may be sourced"
     }
     return ""
 }
@@ -221,7 +221,7 @@ foreach command $query_commands {
     interp alias $chip $command {} query $command
 }
 interp alias $chip at_mean_arrival {} reference
-interp alias $chip source {} helper
+interp alias $chip source {} skip_source
 
 set stream [open $::env(SDC_FILE)]
 set text [read $stream]
