@@ -5,9 +5,9 @@ The DPD block goes into the chip as one hard macro of level ``dpd`` (module
 dpd_top, NUM_TERMS = 4) in sky130hd. It holds about 44,000 cells and nine
 SRAM macros. Its function, resets and budgets are given in the specification
 (doc/plan.rst), and its ports and registers in the interface description
-(doc/interface.rst). Each figure below names the run that made it. A figure
-that the release run will give is marked [release run: ...] until that run
-is recorded.
+(doc/interface.rst). A figure measured on a layout names the run that made
+it, and a figure that the release run will give is marked [release run: ...]
+until that run is recorded.
 
 Views
 -----
