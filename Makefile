@@ -15,6 +15,7 @@ help:
 	@echo "make bench       sign-off's lock, design, bench, coverage and mutants checks"
 	@echo "make reset-x     four-state check that no control output is unknown after reset"
 	@echo "make flow-ci     synthesis and the flow through placement, with its checks"
+	@echo "make handoff     hand-off views from the final layout, renewing handoff/ and doc/timing_sheet.rst"
 	@echo "make signoff     every stage to GDS and views, the project's checks and the whole sign-off"
 
 # reference model
@@ -49,9 +50,10 @@ test:
 
 # every stage to the GDS and views, the project's own checks, then the whole sign-off;
 # the own checks' misses stand in signoff/pending, so they do not stop the sign-off
+# (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 signoff: final views $(BUILD_DIR)/handoff/.made
 	-$(MAKE) --no-print-directory -k backend-checks
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dpd
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dpd $(SIGNOFF_FLAGS)
 
 .PHONY: help model-test ref-check bench test signoff
 

@@ -74,7 +74,8 @@ with the packages in model/requirements.txt runs the model.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make picture` | a layout picture of the placed design |
 | `make signoff` | every stage to the GDS and views, the project's clock report, port sheet, scan shift, utilization and netlist reset check, then the whole sign-off |
-| `make handoff` | copies the built LEF and Liberty views into handoff/ |
+| `make handoff` | builds the hand-off views (GDS, netlists, LEF, Liberty, SPEF, chip SDC, timing sheet) into build/dpd/handoff/ and renews the committed copies in handoff/ and doc/timing_sheet.rst |
+| `make feed-points` | writes the IR check's supply feed points from the placed design into signoff/dpd.toml |
 
 build/ holds every generated file, and nothing in it is committed. Runs and
 their records are in runs/.
