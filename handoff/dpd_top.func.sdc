@@ -38,10 +38,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 set_max_transition 0.75 [current_design]
 
 # modem port
-# core_clk budgets count from its mean arrival at the registers, 3.571 ns at ss_100C_1v60 and 1.327 ns at ff_n40C_1v95.
-# the reference register is the one nearest that mean at ss, +0.000 ns off it there and +0.000 ns at ff.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_lms.combine_ir_q[0]$_DFF_P_/CLK}] -max 5.0 [get_ports {modem_data_i[*] modem_valid_i}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_lms.combine_ir_q[0]$_DFF_P_/CLK}] -min 0.0 [get_ports {modem_data_i[*] modem_valid_i}]
+# core_clk budgets count from its mean arrival at the registers, 2.952 ns at ss_100C_1v60 and 1.121 ns at ff_n40C_1v95.
+# the reference register is the one nearest that mean at ss, +0.000 ns off it there and +0.002 ns at ff.
+set_input_delay -clock core_clk -reference_pin [get_pins {u_align.u_farrow.g_part[0].h1_q[5]$_DFF_P_/CLK}] -max 5.0 [get_ports {modem_data_i[*] modem_valid_i}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_align.u_farrow.g_part[0].h1_q[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {modem_data_i[*] modem_valid_i}]
 
 # dac port, against the forwarded clock at its pin
 set_output_delay -clock dac_clk_o -max 7.2 [get_ports {dac_data_o[*]}]
@@ -60,18 +60,18 @@ set_input_delay -clock fb_clk_i -max 5.5 [get_ports {fb_data_i[*]}]
 set_input_delay -clock fb_clk_i -min 1.2 [get_ports {fb_data_i[*]}]
 
 # apb port
-# apb_clk budgets count from its mean arrival at the registers, 1.595 ns at ss_100C_1v60 and 0.604 ns at ff_n40C_1v95.
+# apb_clk budgets count from its mean arrival at the registers, 1.304 ns at ss_100C_1v60 and 0.512 ns at ff_n40C_1v95.
 # the reference register is the one nearest that mean at ss, +0.000 ns off it there and +0.000 ns at ff.
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_bridge.req_addr_q[13]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_bridge.req_addr_q[13]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_clk -reference_pin [get_pins {u_bridge.req_addr_q[13]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock apb_clk -reference_pin [get_pins {u_bridge.req_addr_q[13]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_bridge.u_sync_ack.sync1_q$_DFF_P_/CLK}] -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_bridge.u_sync_ack.sync1_q$_DFF_P_/CLK}] -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_clk -reference_pin [get_pins {u_bridge.u_sync_ack.sync1_q$_DFF_P_/CLK}] -max 10.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock apb_clk -reference_pin [get_pins {u_bridge.u_sync_ack.sync1_q$_DFF_P_/CLK}] -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # test port, idle in this mode
-set_input_delay -clock core_clk -reference_pin [get_pins {u_lms.combine_ir_q[0]$_DFF_P_/CLK}] -max 2.77775 [get_ports {scan_clk scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_lms.combine_ir_q[0]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_clk scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_lms.combine_ir_q[0]$_DFF_P_/CLK}] -max 2.77775 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_lms.combine_ir_q[0]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_align.u_farrow.g_part[0].h1_q[5]$_DFF_P_/CLK}] -max 2.77775 [get_ports {scan_clk scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_align.u_farrow.g_part[0].h1_q[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_clk scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_align.u_farrow.g_part[0].h1_q[5]$_DFF_P_/CLK}] -max 2.77775 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_align.u_farrow.g_part[0].h1_q[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
 # the resets are asserted asynchronously and released through reset_sync, so only a one-period bound applies

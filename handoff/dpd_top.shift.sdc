@@ -29,9 +29,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 set_max_transition 0.75 [current_design]
 
 # every port against scan_clk, scan_en among the inputs
-# scan_clk budgets count from its mean arrival at the registers, 5.129 ns at ss_100C_1v60 and 1.819 ns at ff_n40C_1v95.
-# the reference register is the one nearest that mean at ss, +0.000 ns off it there and +0.029 ns at ff.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_combiner.g_term[3].ri_q[4]$_DFF_P_/CLK}] -max 10.0 [get_ports {apb_clk apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite apb_rst_n core_clk core_rst_n fb_clk_i fb_data_i[*] fb_rst_n modem_data_i[*] modem_valid_i scan_en scan_in[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_combiner.g_term[3].ri_q[4]$_DFF_P_/CLK}] -min 0.0 [get_ports {apb_clk apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite apb_rst_n core_clk core_rst_n fb_clk_i fb_data_i[*] fb_rst_n modem_data_i[*] modem_valid_i scan_en scan_in[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_combiner.g_term[3].ri_q[4]$_DFF_P_/CLK}] -max 10.0 [all_outputs]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_combiner.g_term[3].ri_q[4]$_DFF_P_/CLK}] -min 0.0 [all_outputs]
+# scan_clk budgets count from its mean arrival at the registers, 6.644 ns at ss_100C_1v60 and 2.431 ns at ff_n40C_1v95.
+# the reference register is the one nearest that mean at ss, +0.000 ns off it there and -0.012 ns at ff.
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_lms.new_weights[5]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {apb_clk apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite apb_rst_n core_clk core_rst_n fb_clk_i fb_data_i[*] fb_rst_n modem_data_i[*] modem_valid_i scan_en scan_in[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_lms.new_weights[5]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {apb_clk apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite apb_rst_n core_clk core_rst_n fb_clk_i fb_data_i[*] fb_rst_n modem_data_i[*] modem_valid_i scan_en scan_in[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_lms.new_weights[5]$_DFFE_PP_/CLK}] -max 10.0 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_lms.new_weights[5]$_DFFE_PP_/CLK}] -min 0.0 [all_outputs]
