@@ -6,8 +6,7 @@ dpd_top, NUM_TERMS = 4) in sky130hd. It holds about 44,000 cells and nine
 SRAM macros. Its function, resets and budgets are given in the specification
 (doc/plan.rst), and its ports and registers in the interface description
 (doc/interface.rst). A figure measured on a layout names the run that made
-it, and a figure that the release run will give is marked [release run: ...]
-until that run is recorded.
+it.
 
 Views
 -----
@@ -57,9 +56,9 @@ without the input driving cells, which would otherwise be counted into every
 arc. They leave out exceptions given with -to, which bound only the clock
 crossings inside the block.
 
-The views in handoff/ are those of the layout of the run record Four-term
-pass, written by make handoff with the scripts of this revision. [release
-run: run whose views are committed]
+The views in handoff/ are those of the layout of the run record Closure,
+written by make handoff on commit 0393eba's flow, and sign-off's rebuilt
+check held them equal to that build.
 
 Outline and pins
 ----------------
@@ -157,8 +156,8 @@ Sign-off's IR check feeds each strap at x = 10.92 µm and x = 3,098.22 µm
 tt_025C_1v80 with 5 mW added for each SRAM (macro_mw in
 signoff/dpd.limits.toml). The budget is 3% of each rail (54 mV of 1.8 V) for
 the block alone, from those points inward, and the chip's drop up to the
-points adds to it. The drop is [release run: static IR drop of VPWR and VGND,
-% and mV] at a power of [release run: power_mw].
+points adds to it. In the run record Closure the worst drop is 0.27% (4.9 mV)
+at a power of 145.5 mW on the workload, both estimates for the SRAMs' share.
 
 Clocks
 ------
@@ -219,15 +218,15 @@ flop within 0.6 ns.
      - ss_100C_1v60
      - ff_n40C_1v95
    * - core_clk, at the register and SRAM clock pins (at most 3.5 ns at ss)
-     - [release run]
-     - [release run]
+     - 3.213
+     - 1.219
    * - dac_clk_o, at its pin from the core_clk pin, early to late
-     - [release run]
-     - [release run]
+     - 3.077 to 3.400
+     - 1.148 to 1.269
    * - fb_clk_i, at the feedback capture flops, early to late (at most 3.0 ns
        at ss)
-     - [release run]
-     - [release run]
+     - 1.597 to 1.773
+     - 0.603 to 0.671
 
 The timing sheet (doc/timing_sheet.rst) gives the insertion of dac_clk_o and
 fb_clk_i with every lane's window and slack at both corners, from the run that
@@ -342,8 +341,8 @@ scan_en is a scan_clk input with its own buffer tree.
      - 710
      - core_clk, fb_clk_i, apb_clk
 
-The chain lengths are those of the Four-term pass layout
-[release run: chain lengths]. The project's scan shift check shifts a pattern
+The chain lengths are those of the Four-term pass layout, and the
+layout of the run record Closure has the same. The project's scan shift check shifts a pattern
 through every chain of the final netlist.
 
 Scan shift runs at 25 MHz (scan_clk at 40.0 ns). The shift mode times both the
@@ -370,7 +369,8 @@ which no cell meets.
 Checked and not checked
 -----------------------
 
-make handoff on the Four-term pass layout checked the following:
+make handoff on the Four-term pass layout, and again on the layout of the run
+record Closure, checked the following:
 
 - The abstract's VPWR and VGND pins equal the DEF's met5 straps, 75 and 76
   of them.
@@ -380,7 +380,7 @@ make handoff on the Four-term pass layout checked the following:
   session with one corner loaded.
 - Sign-off's rebuilt check passes on the committed views against that build.
 
-OpenSTA, reading the netlist and the ss SPEF of the same layout, gives the
+OpenSTA, reading the netlist and the ss SPEF of the Four-term pass layout, gives the
 same worst setup and hold slack under the chip's and the block's file of each
 mode, within 0.1 ps, and reads the chip's files without the sign-off command's
 procedures.
@@ -395,6 +395,9 @@ These were not checked:
   met5 pins inside the abstract's met5 obstruction.
 - Scan shift with a timing model, since none is written for the shift mode.
 
-The block is not signed off. The whole sign-off of the Four-term pass layout
-leaves slew and DRC open, and the port sheet misses its latest DAC time by
-1 ps on dac_data_o[10]. [release run: sign-off verdict and open items]
+The whole sign-off of the run record Closure gives SIGNOFF PASS, and the
+project's clock report, port sheet, scan shift, utilization and netlist reset
+checks pass on the same layout. The smallest margin is the shift-mode hold of
+dac_clk_o at ff (+0.028 ns). The router times the falling edge of dac_clk_o
+0.378 ns over the 3.5 ns bound of the functional constraints, which sign-off
+does not time.

@@ -73,7 +73,37 @@ stands beside this table.
      - +0.027
      - 0
      - +0.083
-     - over adjusted capacity only
+     - 30,963 tracks, 6.6% of the die over 100%
      - 12 (npc.2, m3.7)
      - 644,708 (68,945 cells)
      - Four-term pass
+   * - 2026-12-23
+     - placement trials at densities 0.40 to 0.20
+     - global route
+     - -0.269 to -0.519 (before repair at global route)
+     - -0.285 to -1.245
+     - +0.082 to +0.120 (ff)
+     - 29,552 to 2,023 tracks
+     - not routed
+     - not measured
+     - Closure, Placement
+   * - 2026-12-23
+     - first layout with the muxes at their pins
+     - GDS, sign-off slack and electrical
+     - -3.498 (func, ss)
+     - -62.92
+     - +0.091
+     - 34,431 tracks, 5.8% of the die over 100%
+     - 0 router markers
+     - not measured
+     - Closure, Port budgets and hold
+   * - 2026-12-23
+     - closing run, commit 0393eba
+     - GDS, views, whole sign-off
+     - +0.280 (func, ss)
+     - 0
+     - +0.028 (shift, ff)
+     - 5,114 tracks, 0.1% of the die over 100%
+     - 0
+     - 634,979 (81,064 cells)
+     - Closure
