@@ -107,3 +107,13 @@ stands beside this table.
      - 0
      - 634,979 (81,064 cells)
      - Closure
+   * - 2026-12-23
+     - Release 1.0, clean clone of commit 6786b8f
+     - GDS, views, whole sign-off with --release
+     - +0.280 (func, ss)
+     - 0
+     - +0.028 (shift, ff)
+     - 5,114 tracks, 0.1% of the die over 100%
+     - 0
+     - 634,979 (81,064 cells)
+     - Release 1.0

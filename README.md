@@ -11,16 +11,19 @@ doc/plan.rst and the ports and registers are in doc/interface.rst.
 
 ![routed block](runs/2026-12-23-closing.png)
 
-The block is **signed off**: `make signoff` on commit 0393eba gives
-SIGNOFF PASS at level dpd in both modes at ss, tt and ff, and the project's
-clock report, port sheet, scan shift, utilization and netlist reset checks
-pass on the same layout (run record Closure). signoff/pending is empty. The
-RTL is frozen as of the commit "SRAM port 1 clock tied low" (runs/).
+The block is **signed off** and released as 1.0. `make signoff` from a clean
+clone of commit 6786b8f into an empty build folder, then `signoff run
+signoff/dpd.toml --release` on the same build, gives SIGNOFF PASS at level
+dpd in both modes at ss, tt and ff, and the project's clock report, port
+sheet, scan shift, utilization and netlist reset checks pass on the same
+layout (run record Release 1.0). That build reproduces the layout of the run
+record Closure, from which the figures below come. signoff/pending is empty.
+The RTL is frozen as of the commit "SRAM port 1 clock tied low" (runs/).
 
 ## Targets and results
 
-Figures come from the run record Closure (commit 0393eba) unless the row names
-a bench run. Figures marked est. rest on the SRAMs' typical-only timing
+Figures come from the run records Closure (commit 0393eba) and Release 1.0
+(commit 6786b8f), which agree, unless the row names a bench run. Figures marked est. rest on the SRAMs' typical-only timing
 view, derated by 10% at ss and ff, or on the 5 mW taken for each SRAM.
 
 | Target | Limit | Measured | Run |
@@ -78,7 +81,7 @@ with the packages in model/requirements.txt runs the model.
 | `make synth`, `make place` | synthesis, and the flow through detailed placement into build/dpd/ |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make picture` | a layout picture of the placed design |
-| `make signoff` | every stage to the GDS and views, the project's clock report, port sheet, scan shift, utilization and netlist reset check, then the whole sign-off |
+| `make signoff` | every stage to the GDS and views, the project's clock report, port sheet, scan shift, utilization and netlist reset check, then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make handoff` | builds the hand-off views (GDS, netlists, LEF, Liberty, SPEF, chip SDC, timing sheet) into build/dpd/handoff/ and renews the committed copies in handoff/ and doc/timing_sheet.rst |
 | `make feed-points` | writes the IR check's supply feed points from the placed design into signoff/dpd.toml |
 
