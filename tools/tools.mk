@@ -20,3 +20,9 @@ tool-versions:
 	@eqcheck --version
 
 .PHONY: tool-versions
+
+# register inputs that a change of the rtl touches: WORK OLD_NETLIST NEW_NETLIST
+ECO_DIFF = tools/eco_diff.sh
+
+# router checks that OpenROAD lacks, sourced by layout stages that need them
+export ROUTER_CHECKS ?= tools/hooks/router_checks.tcl
