@@ -353,6 +353,160 @@ netlist. Either dpd_top.v is timed alone with the SPEF of the corner and
 dpd_top.shift.sdc, or the chip reads the block's netlist and SPEF for its
 instance (read_spef -path) in a flat run under the chip's shift constraints.
 
+Shift-mode models and model check
+---------------------------------
+
+The shift mode has Liberty models of its own, dpd_top.shift.ss_100C_1v60.lib
+and dpd_top.shift.ff_n40C_1v95.lib, with the libraries
+dpd_top_shift_ss_100C_1v60 and dpd_top_shift_ff_n40C_1v95 and the cell
+dpd_top. flow/views.tcl writes them as it writes the functional models, one
+corner in a session of its own, from constraints/shift.sdc without the input
+driving cells, on the SPEF that the functional session of the same corner
+wrote. The make variable VIEW_MODES in flow/handoff.mk names the modes whose
+models are handed off. Its default, func, gives exactly the views of release
+1.0, and VIEW_MODES = func shift adds the shift models to build/dpd/handoff/
+and handoff/, where sign-off's rebuilt check holds them like the other views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins of the shift model
+     - Arcs, all from scan_clk
+   * - scan_clk
+     - minimum period, minimum pulse width, early and late clock tree path
+   * - 109 inputs: apb_paddr, apb_psel, apb_pwdata, apb_pwrite, core_rst_n,
+       fb_data_i, modem_data_i, modem_valid_i, scan_en, scan_in
+     - setup and hold on the rising edge
+   * - 71 outputs: apb_prdata, apb_pready, apb_pslverr, irq, dac_data_o,
+       scan_out
+     - clock to output from the rising edge
+   * - dac_clk_o
+     - combinational
+
+apb_clk, core_clk, fb_clk_i, apb_penable, apb_rst_n, fb_rst_n and test_mode
+have no arc in the shift mode, and flat timing gives them no path either.
+
+make model-check holds the four models (func and shift, ss and ff) against
+flat timing of the final layout with scripts/model_check.py, one corner in a
+session of its own. The flat run reads dpd_top.v, the kit's Liberty of the
+corner, the SRAMs' typical Liberty, the SPEF of the corner and the chip's SDC
+of the model's mode. A second run reads the same libraries and the model,
+links one instance of it in a wrapper with the block's ports, and reads the
+same chip SDC. The wrapper has no registers, so each port delay given against
+a -reference_pin is moved to the clock port with that register's clock
+arrival in the flat run added. The late arrival is added to input maximum
+and output minimum delays and the early one to the others, as the timer
+launches and captures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Compared for each edge at the port, late and early
+   * - inputs
+     - worst setup and hold slack
+   * - outputs
+     - latest and earliest arrival
+
+Outputs are compared by arrival, because flat timing credits an output check
+with the clock path that the launching register shares with the reference
+register, which a model cannot hold. The check fails on a difference over
+0.02 ns, on a port that one side lacks, on a check that only one side times
+and on any line of either run that it cannot read. A model gives each arc as
+a table over a few input slews and output loads, which the timer
+interpolates where flat timing computes every stage, so a sound model differs
+by some picoseconds. An arc that lost a derate, a clock or its corner differs
+by a tenth of a nanosecond or more. make model-check-bad adds 0.2 ns to the
+setup arc of modem_data_i[5] in a copy of the functional ss model, and the
+check must fail on that port alone::
+
+   FAIL  modem_data_i[5] setup rise: flat 3.6496, model 3.45, difference -0.1996
+
+On the 1.0 layout, make model-check passes every model. A positive difference
+is a model arrival later than flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Checks compared
+     - Largest difference (ns)
+     - At
+   * - dpd_top.ss_100C_1v60.lib
+     - 684
+     - +0.010
+     - dac_data_o[16], latest falling arrival
+   * - dpd_top.ff_n40C_1v95.lib
+     - 684
+     - +0.002
+     - dac_data_o[16], latest falling arrival
+   * - dpd_top.shift.ss_100C_1v60.lib
+     - 724
+     - +0.012
+     - scan_out[7], latest rising arrival
+   * - dpd_top.shift.ff_n40C_1v95.lib
+     - 724
+     - +0.004
+     - dac_clk_o, latest falling arrival
+
+The check does not compare the arcs of a clock's source port (core_clk,
+fb_clk_i and apb_clk in the functional mode, scan_clk in the shift mode),
+since the timer counts every path of the clock as a path from its source. The
+models' minimum period, pulse width and clock tree path arcs are therefore
+not checked. Nor does it compare paths that end under a set_max_delay or
+set_min_delay of the chip's SDC. In the functional mode these are the
+one-period bounds on the three resets, which ignore the clock latency. The
+models hold the resets as checks against the clock at the block's pin, with
+the insertion of the capturing clock inside the arc, so under that bound they
+give more slack than flat timing. Flat timing also ends the bound at pins that
+have no check, such as antenna diodes. The reset bound must be timed on the
+netlist. The figures below are worst slacks of the bound in ns, on the 1.0
+layout, make model-check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset, edge
+     - ss flat
+     - ss model
+     - ff flat
+     - ff model
+   * - core_rst_n, rise
+     - 7.014
+     - 8.871
+     - 9.648
+     - 10.314
+   * - core_rst_n, fall
+     - 6.681
+     - 12.203
+     - 9.638
+     - 11.596
+   * - apb_rst_n, rise
+     - 9.822
+     - 11.047
+     - 10.650
+     - 11.123
+   * - apb_rst_n, fall
+     - 9.702
+     - none
+     - 10.633
+     - none
+   * - fb_rst_n, rise
+     - 10.199
+     - 11.678
+     - 10.791
+     - 11.341
+   * - fb_rst_n, fall
+     - 10.433
+     - none
+     - 10.873
+     - none
+
+Checks that neither side times are listed in the report and not counted:
+test_mode and apb_penable in both modes, scan_clk, scan_en, scan_out and the
+resets outside their bound in the functional mode, and apb_clk, core_clk,
+fb_clk_i, apb_rst_n and fb_rst_n in the shift mode.
+
 SRAM timing
 -----------
 

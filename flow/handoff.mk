@@ -4,20 +4,32 @@ HANDOFF_WORK = $(BACKEND_REPORTS)/handoff
 VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
 TIMING_SHEET = doc/timing_sheet.rst
 
+# modes with timing models, func or func shift; the functional models keep names without the mode
+VIEW_MODES = func
+mode_models = $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(if $(filter func,$(1)),,$(1).)$(corner).lib)
+MODE_MODELS = $(foreach mode,$(filter-out func,$(VIEW_MODES)),$(call mode_models,$(mode)))
+
 # committed views, held equal to the build by sign-off
-HANDOFF_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(corner).lib)
+HANDOFF_VIEWS = $(DESIGN_TOP).lef $(call mode_models,func) $(MODE_MODELS)
 CHIP_SDC = $(DESIGN_TOP).func.sdc $(DESIGN_TOP).shift.sdc
 
 # views that stay in the build
 HANDOFF_LARGE = $(DESIGN_TOP).pg.v $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(corner).spef)
 
 $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/timing_sheet.rst $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC)): FLOW_THREADS = $(BACKEND_THREADS)
+$(FINAL)/$(DESIGN_TOP).%.lib: FLOW_THREADS = $(BACKEND_THREADS)
 handoff-bad: FLOW_THREADS = $(BACKEND_THREADS)
 
 # abstract, netlist with supplies, SPEF and Liberty, one session a corner
 $(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl $(BACKEND_INPUTS))
-	$(call backend_logged,views_slow,VIEW_CORNER=slow $(PLACE_ROUTE) flow/views.tcl)
-	$(call backend_logged,views_fast,VIEW_CORNER=fast $(PLACE_ROUTE) flow/views.tcl)
+	$(call backend_logged,views_slow,VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(PLACE_ROUTE) flow/views.tcl)
+	$(call backend_logged,views_fast,VIEW_CORNER=fast VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(PLACE_ROUTE) flow/views.tcl)
+
+# models of the shift mode, on the SPEF of the functional sessions
+$(FINAL)/$(DESIGN_TOP).%.ss_100C_1v60.lib $(FINAL)/$(DESIGN_TOP).%.ff_n40C_1v95.lib: $(FINAL)/$(DESIGN_TOP).lef \
+        $(call sums,flow/views.tcl $(BACKEND_INPUTS) $(SHIFT_SDC))
+	$(call backend_logged,views_$*_slow,VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(SHIFT_SDC) $(PLACE_ROUTE) flow/views.tcl)
+	$(call backend_logged,views_$*_fast,VIEW_CORNER=fast VIEW_MODE=$* VIEW_SDC=$(SHIFT_SDC) $(PLACE_ROUTE) flow/views.tcl)
 
 # supply pins of the abstract against the met5 straps of the DEF
 $(HANDOFF_WORK)/supply_pins.txt: $(FINAL)/$(DESIGN_TOP).lef $(call sums,scripts/lef_supply.py)
@@ -26,7 +38,7 @@ $(HANDOFF_WORK)/supply_pins.txt: $(FINAL)/$(DESIGN_TOP).lef $(call sums,scripts/
 	    --power $(POWER_NET) --ground $(GROUND_NET) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
-# chip constraints of each mode, read back against the block's at ss
+# chip constraints of each mode, read back against the block's at ss and ff
 chip_sdc = python3 scripts/chip_sdc.py --router "$(PLACE_ROUTE)" --stage final/$(DESIGN_TOP) \
     --sdc $(1) --out $@ --work $(HANDOFF_WORK)/$(2)
 $(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc: $(FINAL_DEF) $(call sums,scripts/chip_sdc.py scripts/chip_sdc.tcl $(BACKEND_INPUTS))
@@ -45,8 +57,8 @@ $(HANDOFF_BUILD)/timing_sheet.rst: $(FINAL_DEF) $(call sums,scripts/port_sheet.p
 	    --out $(HANDOFF_WORK)/port_sheet.txt $(DAC_BUDGET) $(FEEDBACK_BUDGET) --rst $@ || test -s $@
 
 # hand-off folder, with the generator named in the first line of each committed view
-$(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/supply_pins.txt $(FINAL_GDS) \
-        $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC)) $(HANDOFF_BUILD)/timing_sheet.rst
+$(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(addprefix $(FINAL)/,$(MODE_MODELS)) $(HANDOFF_WORK)/supply_pins.txt \
+        $(FINAL_GDS) $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC)) $(HANDOFF_BUILD)/timing_sheet.rst
 	mkdir -p $(HANDOFF_BUILD)
 	for view in $(HANDOFF_VIEWS); do \
 	    sed -e '1s|^# generated-by: .*|# written by make handoff from flow/views.tcl|' \
@@ -58,8 +70,50 @@ $(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/supply_pins.t
 	done
 	touch $@
 
-# make handoff renews the committed copies
-handoff: $(HANDOFF_BUILD)/.made
+# Every model of func and shift against flat timing of the netlist and SPEF, under the chip
+# SDC of its mode; the report keeps going past a failing model.
+MODEL_CHECK_MODES = func shift
+MODEL_CHECK_REPORT = $(HANDOFF_WORK)/model_check.txt
+MODEL_CHECK_MODELS = $(addprefix $(FINAL)/,$(foreach mode,$(filter-out func,$(MODEL_CHECK_MODES)),$(call mode_models,$(mode))))
+
+# A model holds each arc as a table on a few slews and loads, which the timer interpolates
+# where flat timing computes every stage, so a sound model still differs by some picoseconds.
+# A wrong arc (a lost derate, clock or corner) differs by a tenth of a nanosecond or more.
+MODEL_TOLERANCE = 0.02
+model_check = python3 scripts/model_check.py --router "$(PLACE_ROUTE)" --model $(1) --corner $(2) \
+    --netlist $(FINAL_NETLIST) --spef $(FINAL)/$(DESIGN_TOP).$(2).spef --sdc $(3) --tolerance $(MODEL_TOLERANCE)
+
+model-check: $(FINAL)/$(DESIGN_TOP).lef $(MODEL_CHECK_MODELS) $(addprefix $(HANDOFF_BUILD)/,$(CHIP_SDC))
+	mkdir -p $(HANDOFF_WORK)/model_check
+	rm -f $(MODEL_CHECK_REPORT)
+	failed=0; \
+	for mode in $(MODEL_CHECK_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        model=$(FINAL)/$(DESIGN_TOP).$$mode.$$corner.lib; \
+	        test $$mode != func || model=$(FINAL)/$(DESIGN_TOP).$$corner.lib; \
+	        $(call model_check,$$model,$$corner,$(HANDOFF_BUILD)/$(DESIGN_TOP).$$mode.sdc) \
+	            --work $(HANDOFF_WORK)/model_check/$$mode.$$corner >> $(MODEL_CHECK_REPORT) || failed=1; \
+	    done; \
+	done; \
+	grep -E '^(FAIL|model)' $(MODEL_CHECK_REPORT); \
+	test $$failed -eq 0
+
+# The same check on a copy of the ss model whose setup of modem_data_i[5] is 0.2 ns longer
+# must fail on that port alone.
+MODEL_BAD = $(HANDOFF_WORK)/model_check_bad/$(DESIGN_TOP).ss_100C_1v60.lib
+model-check-bad: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc
+	mkdir -p $(dir $(MODEL_BAD))
+	awk -v pin='modem_data_i[5]' -v check=setup_rising -v added=0.2 -f tests/cases/model_bad.awk \
+	    $(FINAL)/$(DESIGN_TOP).ss_100C_1v60.lib > $(MODEL_BAD)
+	! $(call model_check,$(MODEL_BAD),ss_100C_1v60,$(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc) \
+	    --work $(HANDOFF_WORK)/model_check_bad > $(HANDOFF_WORK)/model_check_bad/result.txt
+	grep '^FAIL  modem_data_i\[5\] setup' $(HANDOFF_WORK)/model_check_bad/result.txt
+	test -z "$$(grep '^FAIL' $(HANDOFF_WORK)/model_check_bad/result.txt | grep -v '^FAIL  modem_data_i\[5\] setup')"
+
+model-check model-check-bad: FLOW_THREADS = $(BACKEND_THREADS)
+
+# renews the committed copies of one release (make handoff for 1.1, make handoff-1.0)
+handoff-release: $(HANDOFF_BUILD)/.made
 	mkdir -p $(HANDOFF)
 	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_VIEWS) $(CHIP_SDC)) $(HANDOFF)/
 	cp $(HANDOFF_BUILD)/timing_sheet.rst $(TIMING_SHEET)
@@ -81,10 +135,11 @@ handoff-bad: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc
 	    --check $(HANDOFF_WORK)/bad/$(DESIGN_TOP).func.sdc --out $(HANDOFF_WORK)/bad/unused.sdc \
 	    --work $(HANDOFF_WORK)/bad/func > $(HANDOFF_WORK)/bad/chip_sdc.txt
 	grep -q '^FAIL  modem_data_i\[0\] setup slack none ns read back' $(HANDOFF_WORK)/bad/chip_sdc.txt
+	grep -q '^FAIL  modem_data_i\[0\] setup slack none ns read back, .* at ff_n40C_1v95$$' $(HANDOFF_WORK)/bad/chip_sdc.txt
 	grep -v '^# hold has no meaning' $(FUNC_SDC) > $(HANDOFF_WORK)/bad/func.sdc
 	! python3 scripts/chip_sdc.py --router "$(PLACE_ROUTE)" --stage final/$(DESIGN_TOP) --sdc $(HANDOFF_WORK)/bad/func.sdc \
 	    --out $(HANDOFF_WORK)/bad/reasons.sdc --work $(HANDOFF_WORK)/bad/reasons > $(HANDOFF_WORK)/bad/reasons.txt 2>&1
 	grep -q 'set_false_path has no reason written above it' $(HANDOFF_WORK)/bad/reasons.txt
 	test ! -e $(HANDOFF_WORK)/bad/reasons.sdc
 
-.PHONY: handoff views handoff-bad
+.PHONY: handoff-release views handoff-bad model-check model-check-bad

@@ -17,26 +17,28 @@ args = parser.parse_args()
 
 os.makedirs(args.work, exist_ok=True)
 chip = args.check or args.out
+corners = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
 
 
-def session(step, corner, sdc, table):
-    path = os.path.join(args.work, table)
-    if os.path.exists(path):
-        os.remove(path)
+def session(step, corner, sdc):
+    table = os.path.join(args.work, f"{step}_slack.{corners[corner]}.tsv")
+    if os.path.exists(table):
+        os.remove(table)
     env = dict(os.environ, SDC_STEP=step, SDC_CORNER=corner, SDC_FILE=sdc, SDC_STAGE=args.stage,
-               SDC_WORK=args.work, SDC_OUT=args.out)
+               SDC_WORK=args.work, SDC_OUT=args.out, SDC_TABLE=table)
     run = subprocess.run(shlex.split(args.router) + ["scripts/chip_sdc.tcl"], env=env,
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    with open(os.path.join(args.work, f"{step}.log"), "w") as log:
+    with open(os.path.join(args.work, f"{step}.{corners[corner]}.log"), "w") as log:
         log.write(run.stdout)
-    if run.returncode != 0 or not os.path.exists(path):
+    if run.returncode != 0 or not os.path.exists(table):
         tail = "\n".join(run.stdout.splitlines()[-15:])
         sys.exit(f"FAIL  chip SDC, {step} at {corner}: the timing session ended with {run.returncode}\n{tail}")
+    return table
 
 
 def slacks(table):
     found = {}
-    with open(os.path.join(args.work, table)) as stream:
+    with open(table) as stream:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 3:
@@ -51,27 +53,36 @@ def differ(first, second):
     return abs(float(first) - float(second)) > args.tolerance
 
 
-session("reference", "slow", args.sdc, "block_slack.tsv")
+# The ss session picks the reference registers, which the ff session of the block's file
+# then counts from as the chip's file does.
+block = {corner: session("reference", corner, args.sdc) for corner in corners}
 if not args.check:
     if os.path.exists(args.out):
         os.remove(args.out)
-    session("write", "fast", args.sdc, "write_slack.tsv")
-session("check", "slow", chip, "chip_slack.tsv")
+    session("write", "fast", args.sdc)
+read_back = {corner: session("check", corner, chip) for corner in corners}
 
-# the chip's file must time every port and the design as the block's file does at ss
-block = slacks("block_slack.tsv")
-read_back = slacks("chip_slack.tsv")
+# the chip's file must time every port and the design as the block's file does
 failures = []
-for name in sorted(set(block) | set(read_back)):
-    if name not in block or name not in read_back:
-        failures.append(f"{name} is timed under one file only")
-        continue
-    for check, first, second in zip(("setup", "hold"), block[name], read_back[name]):
-        if differ(first, second):
-            failures.append(f"{name} {check} slack {second} ns read back, {first} ns under {args.sdc}")
+largest = {}
+for corner, name in corners.items():
+    expected = slacks(block[corner])
+    found = slacks(read_back[corner])
+    largest[name] = 0.0
+    for port in sorted(set(expected) | set(found)):
+        if port not in expected or port not in found:
+            failures.append((port, f"{port} is timed under one file only at {name}"))
+            continue
+        for check, first, second in zip(("setup", "hold"), expected[port], found[port]):
+            if "none" not in (first, second):
+                largest[name] = max(largest[name], abs(float(first) - float(second)))
+            if differ(first, second):
+                failures.append((port, f"{port} {check} slack {second} ns read back, {first} ns under {args.sdc} at {name}"))
+    print(f"chip SDC {chip}: {len(expected)} ports and the design read back at {name} against {args.sdc}, "
+          f"largest difference {largest[name]:.4f} ns")
 
-print(f"chip SDC {chip}: {len(block)} ports and the design read back at ss_100C_1v60 against {args.sdc}")
-for line in failures[:20]:
+failures.sort(key=lambda failure: failure[0])
+for _, line in failures[:20]:
     print(f"FAIL  {line}")
 if len(failures) > 20:
     print(f"FAIL  {len(failures) - 20} more differences")

@@ -11,6 +11,36 @@ foreach sram $::env(SRAM_LIBS) {
 }
 read_db $build/$::env(SDC_STAGE).odb
 load_parasitics $corner
+
+proc read_table {file} {
+    set stream [open $file]
+    set rows [lmap line [split [string trim [read $stream]] \n] {split $line \t}]
+    close $stream
+    return $rows
+}
+
+# At ff the block's file counts from the registers that the chip's file names, those nearest
+# the mean at ss, so at_mean_arrival is bound to them once the sign-off command's file has
+# defined it. The ff mean itself is in the chip's file as each register's offset.
+proc bind_references {command code result operation} {
+    if {[string match */signoff/sdc.tcl [lindex $command end]]} {
+        proc ::at_mean_arrival {clock} {
+            if {![dict exists $::bound $clock]} {
+                error "no reference register for $clock at ss"
+            }
+            set ::bound_used 1
+            return [list -clock $clock -reference_pin [get_pins [dict get $::bound $clock]]]
+        }
+    }
+}
+
+if {$step eq "reference" && $corner eq "fast"} {
+    set bound {}
+    foreach row [read_table $work/reference.tsv] {
+        dict set bound [lindex $row 0] [lindex $row 1]
+    }
+    trace add execution source leave bind_references
+}
 read_constraints $::env(SDC_FILE)
 
 proc ns {seconds} {
@@ -63,11 +93,13 @@ proc mean_clocks {file} {
     return [lsort -unique $clocks]
 }
 
-proc read_table {file} {
-    set stream [open $file]
-    set rows [lmap line [split [string trim [read $stream]] \n] {split $line \t}]
-    close $stream
-    return $rows
+# the block's slack at ff, against the registers bound above
+if {$step eq "reference" && $corner eq "fast"} {
+    if {[llength [mean_clocks $::env(SDC_FILE)]] && ![info exists ::bound_used]} {
+        fail "$::env(SDC_FILE) was read at ff without the reference registers of ss"
+    }
+    port_slacks $::env(SDC_TABLE)
+    exit 0
 }
 
 # reference register of each clock, the one nearest its mean arrival at this corner
@@ -82,12 +114,12 @@ if {$step eq "reference"} {
         puts $stream [join [list $clock [get_full_name $pin] [format %.4f [mean_clock_arrival $clock]] [clock_arrival $pin $clock]] \t]
     }
     close $stream
-    port_slacks $work/block_slack.tsv
+    port_slacks $::env(SDC_TABLE)
     exit 0
 }
 
 if {$step eq "check"} {
-    port_slacks $work/chip_slack.tsv
+    port_slacks $::env(SDC_TABLE)
     exit 0
 }
 
@@ -257,4 +289,4 @@ set out [open $::env(SDC_OUT) w]
 puts $out "# written by make handoff from $::env(SDC_FILE) with scripts/chip_sdc.tcl"
 puts $out [join $lines \n]
 close $out
-port_slacks $work/write_slack.tsv
+port_slacks $::env(SDC_TABLE)

@@ -83,6 +83,7 @@ with the packages in model/requirements.txt runs the model.
 | `make picture` | a layout picture of the placed design |
 | `make signoff` | every stage to the GDS and views, the project's clock report, port sheet, scan shift, utilization and netlist reset check, then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make handoff` | builds the hand-off views (GDS, netlists, LEF, Liberty, SPEF, chip SDC, timing sheet) into build/dpd/handoff/ and renews the committed copies in handoff/ and doc/timing_sheet.rst |
+| `make model-check` | holds the func and shift timing models at ss and ff against flat timing of the netlist under the chip SDC of each mode (`model-check-bad` is its bad case) |
 | `make feed-points` | writes the IR check's supply feed points from the placed design into signoff/dpd.toml |
 
 build/ holds every generated file, and nothing in it is committed. Runs and
