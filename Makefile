@@ -4,8 +4,10 @@ include flow/flow.mk
 include flow/feed.mk
 include flow/backend.mk
 include tests/reset_x.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG = signoff/dpd.toml
+ECO_SIGNOFF_CONFIG = signoff/dpd_eco.toml
 REF_BUILD = build/tb-ref
 
 help:
@@ -16,6 +18,7 @@ help:
 	@echo "make reset-x     four-state check that no control output is unknown after reset"
 	@echo "make flow-ci     synthesis and the flow through placement, with its checks"
 	@echo "make handoff     hand-off views from the final layout, renewing handoff/ and doc/timing_sheet.rst"
+	@echo "make model-check timing models of both modes against flat timing of the final netlist"
 	@echo "make signoff     every stage to GDS and views, the project's checks and the whole sign-off"
 
 # reference model
@@ -48,14 +51,47 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every stage to the GDS and views, the project's own checks, then the whole sign-off;
-# the own checks' misses stand in signoff/pending, so they do not stop the sign-off
-# (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
-signoff: final views $(BUILD_DIR)/handoff/.made
-	-$(MAKE) --no-print-directory -k backend-checks
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dpd $(SIGNOFF_FLAGS)
+# Every stage of release 1.0 and of the ECO of release 1.1 to the GDS and views, then for
+# each layout the project's own checks and the whole sign-off. A failed own check does not
+# stop the sign-off, but make ends with an error that names it, unless its key (RELEASE:CHECK)
+# stands in signoff/pending. SIGNOFF_FLAGS=--record or --release go to both sign-offs.
+signoff: final views $(BUILD_DIR)/handoff/.made eco eco-handoff
+	$(MAKE) --no-print-directory signoff-run
 
-.PHONY: help model-test ref-check bench test signoff
+OWN_CHECKS = clock-report port-sheet scan-shift utilization reset-x-netlist
+SIGNOFF_RUNS = 1.0 1.1
+
+signoff-run:
+	@mkdir -p build/signoff; \
+	status=0; missed=""; \
+	for release in $(SIGNOFF_RUNS); do \
+	    for check in $(OWN_CHECKS); do \
+	        echo "own check $$check of release $$release"; \
+	        if [ $$release = 1.0 ]; then $(MAKE) --no-print-directory $$check || missed="$$missed $$release:$$check"; \
+	        else $(MAKE) --no-print-directory $(ECO_LAYOUT) $$check || missed="$$missed $$release:$$check"; fi; \
+	    done; \
+	    if [ $$release = 1.0 ]; then config=$(SIGNOFF_CONFIG); out=build/signoff/dpd; \
+	    else config=$(ECO_SIGNOFF_CONFIG); out=build/signoff/dpd_eco; fi; \
+	    signoff run $$config --out $$out $(SIGNOFF_FLAGS) $(SIGNOFF_ONLY) || status=1; \
+	done; \
+	for key in $$missed; do \
+	    if grep -q "^$$key[[:space:]]" signoff/pending; then echo "own check $$key failed and stands in signoff/pending"; \
+	    else echo "FAIL  own check $$key"; status=1; fi; \
+	done; \
+	exit $$status
+
+# An own check that fails must fail make signoff-run once sign-off has run: chain 3 of the
+# final netlist loses its scan output, and the sign-offs run only their lock check.
+signoff-run-bad: $(FINAL_DEF)
+	mkdir -p $(BACKEND_DIR)/signoff_bad
+	sed -f tests/cases/scan_chain_bad.sed $(FINAL_NETLIST) > $(BACKEND_DIR)/signoff_bad/netlist.v
+	! $(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.0 OWN_CHECKS=scan-shift \
+	    FINAL_NETLIST=$(BACKEND_DIR)/signoff_bad/netlist.v SIGNOFF_ONLY="--only lock" > $(BACKEND_DIR)/signoff_bad/result.txt 2>&1
+	cat $(BACKEND_DIR)/signoff_bad/result.txt | grep -E '^(FAIL|SIGNOFF)'
+	grep -q '^SIGNOFF PARTIAL' $(BACKEND_DIR)/signoff_bad/result.txt
+	grep -q '^FAIL  own check 1.0:scan-shift$$' $(BACKEND_DIR)/signoff_bad/result.txt
+
+.PHONY: help model-test ref-check bench test signoff signoff-run signoff-run-bad
 
 # layout picture of a stage, for runs/ and the README
 PICTURE_DEF ?= $(BUILD_DIR)/7_placed.def
