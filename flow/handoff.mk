@@ -49,12 +49,16 @@ $(HANDOFF_BUILD)/$(DESIGN_TOP).shift.sdc: $(FINAL_DEF) $(call sums,scripts/chip_
 	$(call chip_sdc,$(SHIFT_SDC),shift)
 
 # Per-lane sheet for the pad ring. The port sheet exits 1 on a missed budget, which the sheet
-# itself states, so only a sheet that was not written stops the hand-off.
+# itself states; the miss is kept beside the sheet, so that the sign-off still runs and
+# handoff-release refuses to renew the committed sheet unless RELEASE:port-sheet is pending.
+RELEASE = 1.0
 $(HANDOFF_BUILD)/timing_sheet.rst: $(FINAL_DEF) $(call sums,scripts/port_sheet.py scripts/port_sheet.tcl $(BACKEND_INPUTS))
 	mkdir -p $(HANDOFF_BUILD) $(HANDOFF_WORK)
-	rm -f $@
+	rm -f $@ $(HANDOFF_WORK)/port_sheet.missed
 	python3 scripts/port_sheet.py --router "$(PLACE_ROUTE)" --stage final/$(DESIGN_TOP) \
-	    --out $(HANDOFF_WORK)/port_sheet.txt $(DAC_BUDGET) $(FEEDBACK_BUDGET) --rst $@ || test -s $@
+	    --out $(HANDOFF_WORK)/port_sheet.txt $(DAC_BUDGET) $(FEEDBACK_BUDGET) --rst $@ \
+	    || touch $(HANDOFF_WORK)/port_sheet.missed
+	test -s $@
 
 # hand-off folder, with the generator named in the first line of each committed view
 $(HANDOFF_BUILD)/.made: $(FINAL)/$(DESIGN_TOP).lef $(addprefix $(FINAL)/,$(MODE_MODELS)) $(HANDOFF_WORK)/supply_pins.txt \
@@ -114,6 +118,8 @@ model-check model-check-bad: FLOW_THREADS = $(BACKEND_THREADS)
 
 # renews the committed copies of one release (make handoff for 1.1, make handoff-1.0)
 handoff-release: $(HANDOFF_BUILD)/.made
+	if test -e $(HANDOFF_WORK)/port_sheet.missed && ! grep -q '^$(RELEASE):port-sheet[[:space:]]' signoff/pending; then \
+	    echo "FAIL  own check $(RELEASE):port-sheet: the timing sheet misses a budget"; exit 1; fi
 	mkdir -p $(HANDOFF)
 	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_VIEWS) $(CHIP_SDC)) $(HANDOFF)/
 	cp $(HANDOFF_BUILD)/timing_sheet.rst $(TIMING_SHEET)
@@ -121,8 +127,8 @@ handoff-release: $(HANDOFF_BUILD)/.made
 views: $(FINAL)/$(DESIGN_TOP).lef
 
 # The checks of the hand-off on bad inputs must fail: the abstract loses one VPWR strap, the
-# chip constraints lose the modem port's input delays, and the block's constraints lose the
-# reason of each hold exception.
+# chip constraints lose the modem port's input delays, the block's constraints lose the
+# reason of each hold exception, and dac_clk_o is held to a high and low time of 5.5 ns.
 handoff-bad: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc
 	mkdir -p $(HANDOFF_WORK)/bad
 	awk '/^  PIN $(POWER_NET)$$/ { pin = 1 } pin && /^ *RECT/ && !dropped { dropped = 1; next } { print }' \
@@ -141,5 +147,9 @@ handoff-bad: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc
 	    --out $(HANDOFF_WORK)/bad/reasons.sdc --work $(HANDOFF_WORK)/bad/reasons > $(HANDOFF_WORK)/bad/reasons.txt 2>&1
 	grep -q 'set_false_path has no reason written above it' $(HANDOFF_WORK)/bad/reasons.txt
 	test ! -e $(HANDOFF_WORK)/bad/reasons.sdc
+	{ cat $(FUNC_SDC); echo 'set_min_pulse_width 5.5 [get_clocks dac_clk_o]'; } > $(HANDOFF_WORK)/bad/pulse.sdc
+	! FUNC_SDC=$(HANDOFF_WORK)/bad/pulse.sdc python3 scripts/port_sheet.py --router "$(PLACE_ROUTE)" --stage final/$(DESIGN_TOP) \
+	    --out $(HANDOFF_WORK)/bad/port_sheet.txt $(DAC_BUDGET) $(FEEDBACK_BUDGET) --pulse > $(HANDOFF_WORK)/bad/port_sheet.log
+	grep -q '^# FAIL ss_100C_1v60: dac_clk_o low time' $(HANDOFF_WORK)/bad/port_sheet.txt
 
 .PHONY: handoff-release views handoff-bad model-check model-check-bad

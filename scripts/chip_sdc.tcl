@@ -145,7 +145,8 @@ foreach row [read_table $work/reference.tsv] {
 set constraint_commands {
     create_clock create_generated_clock set_clock_uncertainty set_propagated_clock set_clock_latency
     set_clock_transition set_clock_groups set_case_analysis set_driving_cell set_input_transition set_load
-    set_timing_derate set_max_transition set_max_capacitance set_max_fanout set_input_delay set_output_delay
+    set_timing_derate set_max_transition set_max_capacitance set_max_fanout set_min_pulse_width
+    set_input_delay set_output_delay
     set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing
 }
 set exception_commands {set_case_analysis set_clock_groups set_disable_timing set_false_path set_max_delay set_min_delay set_multicycle_path}

@@ -18,20 +18,27 @@ parser.add_argument("--dac-max", type=float, required=True, help="latest data af
 parser.add_argument("--dac-spread", type=float, required=True, help="lane-to-lane spread at one corner, ns")
 parser.add_argument("--feedback-window", type=float, required=True, help="pin-to-flop delay against insertion, ns")
 parser.add_argument("--rst", help="per-lane timing sheet for the pad ring, in reStructuredText")
+parser.add_argument("--pulse", action="store_true",
+                    help="also dac_clk_o's high and low time at its pin, held to the constraints' minimum pulse width")
 args = parser.parse_args()
 
 corners = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
 rows = []
+pulses = []
 for corner in corners:
     table = f"{args.out}.{corner}.tsv"
-    if os.path.exists(table):
-        os.remove(table)
+    pulse_table = f"{args.out}.{corner}.pulse.tsv"
+    for path in (table, pulse_table):
+        if os.path.exists(path):
+            os.remove(path)
     env = dict(os.environ, SHEET_STAGE=args.stage, SHEET_CORNER=corner, SHEET_OUT=table)
+    if args.pulse:
+        env["SHEET_PULSE"] = pulse_table
     run = subprocess.run(shlex.split(args.router) + ["scripts/port_sheet.tcl"], env=env,
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(f"{args.out}.{corner}.log", "w") as log:
         log.write(run.stdout)
-    if run.returncode != 0 or not os.path.exists(table):
+    if run.returncode != 0 or not os.path.exists(table) or (args.pulse and not os.path.exists(pulse_table)):
         tail = "\n".join(run.stdout.splitlines()[-15:])
         sys.exit(f"FAIL  port sheet at {corner}: the timing session ended with {run.returncode}\n{tail}")
     with open(table) as stream:
@@ -39,6 +46,12 @@ for corner in corners:
             if None in row or None in row.values():
                 sys.exit(f"FAIL  port sheet at {corner}: unread line in {table}: {row}")
             rows.append(dict(row, early=float(row["early_ns"]), late=float(row["late_ns"])))
+    if args.pulse:
+        with open(pulse_table) as stream:
+            for row in csv.DictReader(stream, delimiter="\t"):
+                if None in row or None in row.values():
+                    sys.exit(f"FAIL  port sheet at {corner}: unread line in {pulse_table}: {row}")
+                pulses.append(dict(row, width=float(row["width_ns"]), minimum=float(row["minimum_ns"])))
 
 
 def figure(value):
@@ -101,6 +114,18 @@ def write_sheet(path, rows, failures):
         body.append(line)
     text += table(["Clock"] + [f"{name} {side}" for name in corners.values() for side in ("early", "late")], body)
 
+    if pulses:
+        text += section("Forwarded clock pulse width", "-")
+        text += paragraph(
+            "dac_clk_o is high and low at its pin for the times below, from the timer's pulse-width checks there,",
+            "which credit the clock path that both edges share. The minimum is the one that the constraints set",
+            "for dac_clk_o.")
+        body = []
+        for corner, name in corners.items():
+            width = {row["level"]: row for row in pulses if row["corner"] == corner}
+            body.append([name] + [width[level][key] for key in ("width_ns", "minimum_ns") for level in ("high", "low")])
+        text += table(["Corner", "High", "Low", "High minimum", "Low minimum"], body)
+
     for corner, name in corners.items():
         text += section(name, "-")
         lanes = [row for row in dac if row["corner"] == corner]
@@ -132,11 +157,14 @@ def write_sheet(path, rows, failures):
     text += paragraph(
         f"The block holds the DAC lanes to leave no earlier than {figure(args.dac_min)} ns at ff and no later",
         f"than {figure(args.dac_max)} ns at ss after dac_clk_o, with a spread of at most {figure(args.dac_spread)} ns at each",
-        f"corner, and each feedback lane to within {figure(args.feedback_window)} ns of the fb_clk_i insertion at ss and at ff.")
+        f"corner, and each feedback lane to within {figure(args.feedback_window)} ns of the fb_clk_i insertion at ss and at ff.",
+        *([f"dac_clk_o must stay high for at least {values([row for row in pulses if row['level'] == 'high'], 'minimum_ns')} ns",
+           f"and low for at least {values([row for row in pulses if row['level'] == 'low'], 'minimum_ns')} ns at its pin at ss and at ff."]
+          if pulses else []))
     if failures:
         text += ["These budgets are missed:", ""] + [f"- {line}" for line in failures] + [""]
     else:
-        text += ["Every lane meets these budgets.", ""]
+        text += ["Every lane and dac_clk_o meet these budgets." if pulses else "Every lane meets these budgets.", ""]
     with open(path, "w") as stream:
         stream.write("\n".join(text).rstrip("\n") + "\n")
 
@@ -171,6 +199,19 @@ for corner, name in corners.items():
                    f"to {max(r['late'] for r in feedback):.3f}, worst {offset:.3f} ({worst['port']})")
     if offset > args.feedback_window:
         failures.append(f"{name}: {worst['port']} is {offset:.3f} ns off the fb_clk_i insertion, over {args.feedback_window}")
+
+# forwarded clock pulse width
+if args.pulse:
+    for corner, name in corners.items():
+        width = {row["level"]: row for row in pulses if row["corner"] == corner}
+        if sorted(width) != ["high", "low"]:
+            failures.append(f"{name}: no high and low time of dac_clk_o read")
+            continue
+        summary.append(f"{name}  dac_clk_o at its pin high {width['high']['width']:.3f} low {width['low']['width']:.3f}, "
+                       f"at least {width['high']['minimum']:.3f} and {width['low']['minimum']:.3f}")
+        for level, row in width.items():
+            if row["width"] < row["minimum"]:
+                failures.append(f"{name}: dac_clk_o {level} time {row['width']:.3f} ns at its pin, under {row['minimum']:.3f}")
 
 with open(args.out, "w") as sheet:
     sheet.write(f"# {args.stage}: DAC data after the dac_clk_o edge at the pins, and feedback pin-to-flop\n")

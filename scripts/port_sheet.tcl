@@ -108,3 +108,30 @@ foreach port [feedback_ports] {
     }
 }
 close $sheet
+
+# The timer's pulse-width checks at the pin give the forwarded clock's high and low time, with
+# the clock path that both edges share credited, and the minimum that the constraints set there.
+if {[info exists ::env(SHEET_PULSE)]} {
+    set report $::env(SHEET_PULSE).rpt
+    report_check_types -min_pulse_width -verbose -digits 3 -net dac_clk_o -max_count 2 > $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set widths {}
+    foreach block [lrange [split [string map [list "Pin: " \x01] $text] \x01] 1 end] {
+        if {![regexp {^(\S+)} $block -> pin] || $pin ne "dac_clk_o"} continue
+        if {![regexp {([-\d.]+)\s+required pulse width \((high|low)\)\s+([-\d.]+)\s+actual pulse width} $block -> required level actual]} {
+            fail "unread pulse-width check at dac_clk_o in $report"
+        }
+        dict set widths $level [list $actual $required]
+    }
+    if {[lsort [dict keys $widths]] ne {high low}} {
+        fail "no high and low pulse-width check at dac_clk_o: the constraints set no minimum pulse width on it"
+    }
+    set stream [open $::env(SHEET_PULSE) w]
+    puts $stream [join {corner port level width_ns minimum_ns} \t]
+    foreach level {high low} {
+        puts $stream [join [list $::env(SHEET_CORNER) dac_clk_o $level {*}[dict get $widths $level]] \t]
+    }
+    close $stream
+}
