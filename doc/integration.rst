@@ -200,11 +200,19 @@ clock-to-output delay and one lane delay after the forwarded edge. The DAC
 port is timed against dac_clk_o at its pin with output delays of 7.2 ns and
 -0.6 ns, which the pad ring, the package and the DAC must keep. The block
 holds the data to leave between 0.65 ns (ff) and 3.56 ns (ss) after the
-dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns. The functional
-constraints also hold each edge of dac_clk_o to the core_clk insertion budget
-of 3.5 ns at ss, by an output delay on dac_clk_o against core_clk. OpenSTA,
-which sign-off uses, does not time that path, because the pin carries a
-clock, so only the router's timer reads that bound.
+dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns.
+
+The DAC samples on the rising edge of dac_clk_o, so only that edge is bound to
+core_clk. The functional constraints hold it to the core_clk insertion budget
+of 3.5 ns at ss by an output delay on dac_clk_o against core_clk, which only
+the router's timer reads, because OpenSTA finds no path to a pin that carries
+a clock. The falling edge is held by a minimum pulse width of 5.0 ns (45% of
+the period) on dac_clk_o, high and low, which OpenSTA and sign-off check at
+every corner. The chip therefore gets a duty cycle between 45% and 55% at the
+pin, before the pad ring adds its own distortion, and must check that against
+the DAC's minimum clock pulse widths. The high time is the longer one, because
+the clock mux at the root of the core_clk tree and the drive of the DAC leaf
+delay the falling edge more than the rising one.
 
 fb_clk_i is timed at its pin, with input delays of 5.5 ns and 1.2 ns on
 fb_data_i. The capture flops sit at their pins on a balanced fb_clk_i tree,
@@ -223,14 +231,17 @@ flop within 0.6 ns.
    * - dac_clk_o, at its pin from the core_clk pin, early to late
      - 3.077 to 3.400
      - 1.148 to 1.269
+   * - dac_clk_o, high and low time at its pin (each at least 5.0 ns)
+     - 5.988 and 5.077
+     - 5.676 and 5.422
    * - fb_clk_i, at the feedback capture flops, early to late (at most 3.0 ns
        at ss)
      - 1.597 to 1.773
      - 0.603 to 0.671
 
 The timing sheet (doc/timing_sheet.rst) gives the insertion of dac_clk_o and
-fb_clk_i with every lane's window and slack at both corners, from the run that
-writes the views.
+fb_clk_i, the high and low time of dac_clk_o, and every lane's window and
+slack at both corners, from the run that writes the views.
 
 Constraints
 -----------

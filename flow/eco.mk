@@ -21,7 +21,9 @@ $(ECO_SRC)/.made: $(call sums,$(ECO_PATCHES) $(wildcard rtl/* tb/* constraints/*
 	touch $@
 
 # synthesis of the patched rtl, with the settings of release 1.0
-$(ECO_NETLIST): $(ECO_SRC)/.made $(call sums,tools/synth.tcl flow/config.mk) $(BUILD_DIR)/views/.made
+ECO_SRC_RTL = $(addprefix $(ECO_SRC)/,$(ECO_RTL))
+$(call sums,$(ECO_SRC_RTL) $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)): $(ECO_SRC)/.made
+$(ECO_NETLIST): $(call sums,$(ECO_SRC_RTL) $(ECO_FUNC_SDC) tools/synth.tcl flow/config.mk) $(BUILD_DIR)/views/.made
 	$(call eco_logged,synth,RTL_FILES="$(addprefix $(ECO_SRC)/,$(ECO_RTL))" SYNTH_OUT=$(ECO_SYNTH) \
 	    SYNTH_SDC=$(ECO_FUNC_SDC) $(SYNTHESIS))
 	grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH)/synth_results.txt
@@ -46,11 +48,16 @@ $(ECO_PLAN): $(ECO_DIR)/diff/report.json $(RELEASED).def $(call sums,scripts/eco
 
 # layout stages on the released database
 ECO_ENV = BACKEND_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) ECO_START=$(RELEASED).odb \
-    ECO_PLAN=$(ECO_PLAN) ECO_PREFIX=$(ECO_PREFIX)
-ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/config.mk flow/backend.mk flow/eco.mk $(RC_HOOK) $(ROUTER_CHECKS)
+    ECO_PLAN=$(ECO_PLAN) ECO_PREFIX=$(ECO_PREFIX) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_EDITS="$(ECO_EDITS)"
+# sizes and buffers of the ECO beside the patch: the duty cycle of dac_clk_o
+ECO_EDITS = flow/eco_dac_clock.tcl
+# the constraints' slew limit of 0.75 ns less the flow's SLEW_MARGIN of 20%
+ECO_SLEW_TARGET = 0.6
+ECO_INPUTS = flow/common.tcl flow/backend.tcl flow/config.mk flow/backend.mk flow/eco.mk $(RC_HOOK) $(ROUTER_CHECKS) \
+    $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
 ECO_FINAL = $(ECO_DIR)/final/$(DESIGN_TOP)
 $(ECO_DIR)/1_patched.odb $(ECO_DIR)/eco_route.def $(ECO_FINAL).def: FLOW_THREADS = $(BACKEND_THREADS)
-$(ECO_DIR)/1_patched.odb: $(ECO_PLAN) $(RELEASED).def $(call sums,flow/eco_patch.tcl $(ECO_INPUTS))
+$(ECO_DIR)/1_patched.odb: $(ECO_PLAN) $(RELEASED).def $(call sums,flow/eco_patch.tcl $(ECO_EDITS) $(ECO_INPUTS))
 	$(call eco_logged,patch,$(ECO_ENV) $(PLACE_ROUTE) flow/eco_patch.tcl)
 	sed -n '/^cells added/,/^cells removed/p' $(ECO_DIR)/reports/eco_patch.txt
 $(ECO_DIR)/eco_route.def: $(ECO_DIR)/1_patched.odb $(call sums,flow/eco_route.tcl $(ECO_INPUTS))
@@ -65,7 +72,10 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def $(call sums,scripts/stream_gds.py)
 	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN_TOP) --out $@)
 
 # later steps on the ECO's layout, by the rules of release 1.0
+# the timing sheet of 1.1 gives the high and low time of dac_clk_o
+ECO_DAC_BUDGET = $(DAC_BUDGET) --pulse
 ECO_LAYOUT = BACKEND_DIR=$(ECO_DIR) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) RESET_X_DIR=$(ECO_DIR)/reset-x \
+    DAC_BUDGET="$(ECO_DAC_BUDGET)" RELEASE=1.1 \
     -o $(ECO_FINAL).def -o $(ECO_FINAL).gds
 
 eco-plan: $(ECO_PLAN)
@@ -85,3 +95,26 @@ handoff-1.0: $(BUILD_DIR)/handoff/.made
 	$(MAKE) --no-print-directory handoff-release
 
 .PHONY: eco-handoff handoff handoff-1.0
+
+# The run of the start request on release 1.0's rtl with the patched bench must fail, and
+# name the START executed in the last busy cycle of each of the six endings.
+START_BUSY_OLD = $(ECO_DIR)/start-busy-1.0
+START_BUSY_FAILURES = 'ERROR START in the last busy cycle of (an adaptation|an? [A-Z_]+ abort) \(cycle [0-9]+\) started an adaptation'
+start-busy-1.0: $(ECO_SRC)/.made
+	mkdir -p $(START_BUSY_OLD)
+	echo '`timescale 1ns/1ps' > $(START_BUSY_OLD)/timescale.v
+	python3 -c 'import json, sys; design = json.load(open("eco/design.json")); \
+	    print("-DFUNCTIONAL\n-DUNIT_DELAY=\n+incdir+" + design["bench"]["inc"][0]); print("\n".join(sys.argv[1:])); \
+	    print("\n".join(f.replace("$(ECO_SRC)/", "") for f in design["files"])); print("\n".join(design["bench"]["files"]))' \
+	    $(START_BUSY_OLD)/timescale.v $(LIB_DIR)/../verilog/primitives.v $(LIB_DIR)/../verilog/sky130_fd_sc_hd.v $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/verilog/$(macro).v) > $(START_BUSY_OLD)/files.f
+	$(SIMULATE) $(START_BUSY_OLD)/files.f dpd_tb +test=start_busy +period_ns=11.111 > $(START_BUSY_OLD)/run.log 2>&1 || true
+	grep -E '(\] ERROR |^BENCH)' $(START_BUSY_OLD)/run.log | cut -c1-160
+	grep -q '^BENCH FAIL' $(START_BUSY_OLD)/run.log
+	test $$(grep -cE $(START_BUSY_FAILURES) $(START_BUSY_OLD)/run.log) -eq 6
+	test $$(grep -c '\] ERROR ' $(START_BUSY_OLD)/run.log) -eq 6
+
+# sign-off's function checks on the patched rtl and bench
+bench-1.1: $(ECO_SRC)/.made
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench-1.1
+
+.PHONY: start-busy-1.0 bench-1.1

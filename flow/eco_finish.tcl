@@ -28,9 +28,19 @@ proc overlaps {box boxes} {
     }
     return 0
 }
+set resized {}
+set stream [open $build/eco_resized.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+    dict set resized $name 1
+}
+close $stream
 set new_boxes {}
 set new_cells {}
 foreach inst [$block getInsts] {
+    if {[dict exists $resized [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     if {![dict exists $released [$inst getName]]} {
         set box [$inst getBBox]
         lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

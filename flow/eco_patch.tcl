@@ -99,7 +99,6 @@ foreach cell $eco_cells {
     foreach pin $pins {
         set net [plan_net {*}[lrange $pin 1 end]]
         [$inst findITerm [lindex $pin 0]] connect $net
-        dict set changed [$net getName] 1
     }
 }
 foreach endpoint $eco_endpoints {
@@ -143,11 +142,46 @@ foreach name [dict keys $changed] {
     }
 }
 
+# further edits (ECO_EDITS), which may resize cells and add buffers
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+foreach edit $::env(ECO_EDITS) {
+    source $edit
+}
+set block [ord::get_db_block]
+set edit_cells {}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$inst in $new_cells} continue
+    if {![dict exists $masters $name]} {
+        lappend edit_cells $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    }
+}
+foreach inst [concat $edit_cells $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+set stream [open $build/eco_resized.txt w]
+foreach inst $resized {
+    puts $stream [$inst getName]
+}
+close $stream
+
 # The new cells start at the middle of the pins that they join and are legalised with every
-# other cell locked, so that no cell of the released layout moves.
+# other cell locked, so that no cell of the released layout moves. Cells that the edits add
+# keep the place that the edit gave them until they are legalised.
 set statuses {}
 foreach inst [$block getInsts] {
-    if {$inst in $new_cells} continue
+    if {$inst in $new_cells || $inst in $edit_cells} continue
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
@@ -185,6 +219,119 @@ while {[llength $waiting]} {
     }
     set waiting $still
 }
+# A net of the released layout that a new gate reads may have been split by buffers and
+# inverter pairs. Each
+# new input takes the copy of its signal with a pin nearest to the gate, and each new gate
+# moves to the median of the nearest pins of its nets, a few rounds over, so that one far
+# signal does not draw it away from the rest.
+proc buffered_copies {net} {
+    set found [list $net]
+    set queue [list [list $net 0]]
+    set seen [list $net]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] current inverted
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} continue
+            set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            if {$output eq "NULL" || $output in $seen} continue
+            lappend seen $output
+            set polarity [expr {$kind eq "inv" ? !$inverted : $inverted}]
+            lappend queue [list $output $polarity]
+            if {!$polarity} {
+                lappend found $output
+            }
+        }
+    }
+    return $found
+}
+proc nearest_pin {net inst x y} {
+    set best {}
+    set best_distance inf
+    foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [center [$other getInst]] a b
+        set distance [expr {abs($a - $x) + abs($b - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $a $b]
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set copies {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] || [dict exists $new_nets [$net getName]]} continue
+        dict set copies $iterm [buffered_copies $net]
+    }
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+        lassign [center $inst] x y
+        foreach iterm [$inst getITerms] {
+            if {![dict exists $copies $iterm]} continue
+            set best [$iterm getNet]
+            set best_distance inf
+            foreach copy [dict get $copies $iterm] {
+                set distance [lindex [nearest_pin $copy $inst $x $y] 1]
+                if {$distance < $best_distance} {
+                    set best $copy
+                    set best_distance $distance
+                }
+            }
+            if {$best ne [$iterm getNet]} {
+                $iterm connect $best
+            }
+        }
+    }
+    foreach inst $new_cells {
+        lassign [center $inst] x y
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set point [lindex [nearest_pin $net $inst $x $y] 0]
+            if {[llength $point]} {
+                lappend xs [lindex $point 0]
+                lappend ys [lindex $point 1]
+            }
+        }
+        $inst setLocation [median $xs] [median $ys]
+    }
+}
+
+# The new gates take the drive of the new synthesis, sized up where their estimated output
+# slew at ss passes the target, since the wires to the released nets can be long.
+estimate_parasitics -placement
+foreach inst $new_cells {
+    set output [output_pin $inst]
+    while {[get_property [get_pins [$inst getName]/$output] slew_max] > $::env(ECO_SLEW_TARGET)} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} break
+        set larger ""
+        foreach step {2 4 8} {
+            set candidate [$db findMaster $stem[expr {$drive * $step}]]
+            if {$candidate ne "NULL"} {
+                set larger $candidate
+                break
+            }
+        }
+        if {$larger eq ""} {
+            fail "[$inst getName] ($master) stays over the slew target and has no larger drive"
+        }
+        $inst swapMaster $larger
+        estimate_parasitics -placement
+    }
+}
+
 # The wires of release 1.0 stay where they are, so a new cell may not sit under a met1 wire
 # or via of another net, which would shut in its pins. Such places near the new cells are
 # blocked while they are legalised.
@@ -237,6 +384,14 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 
 # wires of the edited nets go
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -250,6 +405,16 @@ foreach inst $new_cells {
     lassign [$inst getLocation] x y
     puts $record [format "  %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
         [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts $record "cells added by edits [llength $edit_cells]"
+foreach inst $edit_cells {
+    lassign [$inst getLocation] x y
+    puts $record [format "  %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts $record "cells resized [llength $resized]"
+foreach inst $resized {
+    puts $record "  [$inst getName] [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"
 }
 puts $record "cells removed [llength $eco_removed]"
 foreach name $eco_removed {

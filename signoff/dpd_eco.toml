@@ -12,11 +12,12 @@ gds = "build/eco/final/dpd_top.gds"
 start = "build/dpd/final/dpd_top.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["_66739_"]
-reason = "the ECO adds cells on free sites and reroutes only the nets whose pins change, so the cells, pins and clock trees of release 1.0 and its supply grid above met4 stay as they were; the one gate that the patch retires (_66739_, the old start request's last gate) is taken out"
+except = ["_66739_", "u_core_clk_mux.u_cell"]
+reason = "the ECO adds cells on free sites and reroutes only the nets whose pins change, so the cells, pins and clock trees of release 1.0 and its supply grid above met4 stay as they were; the patch retires one gate (_66739_, the old start request's last gate), and the fix of the dac_clk_o duty cycle gives the core_clk mux (u_core_clk_mux.u_cell) a smaller size on its own site"
 
-# Bounds from the patch before the ECO ran (build/eco/plan/summary.txt): four new gates and one
-# retired gate for the start request, and the thirteen nets with a changed pin.
+# Bounds from the ECO's edits before it ran: for the start request four new gates, one retired
+# gate and thirteen nets with a changed pin (build/eco/plan/summary.txt); for the duty cycle of
+# dac_clk_o one resized cell, the core_clk mux, with the four nets at its pins.
 [[goal]]
 figure = "cells_added"
 max = 4
@@ -26,13 +27,16 @@ figure = "cells_removed"
 max = 1
 
 [[goal]]
+figure = "cells_resized"
+max = 1
+
+[[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 13
-
+max = 17
 
 [[mode]]
 name = "func"
