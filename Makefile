@@ -39,7 +39,7 @@ ref-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench flow-ci feed-points-check feed-points-check-bad
+TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench bench-1.1 start-busy-1.0 flow-ci feed-points-check feed-points-check-bad
 
 # each target is run and counted, so that one failure does not hide the others
 test:

@@ -86,8 +86,7 @@
       "+test=offset_neg",
       "+test=offset_slip",
       "+test=two_steps",
-      "+test=cases",
-      "+test=start_busy"
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",
