@@ -64,7 +64,11 @@ $(ECO_DIR)/eco_route.def: $(ECO_DIR)/1_patched.odb $(call sums,flow/eco_route.tc
 	$(call eco_logged,route,$(ECO_ENV) $(PLACE_ROUTE) flow/eco_route.tcl)
 $(ECO_DIR)/2_routed.def: $(ECO_DIR)/eco_route.def $(call sums,scripts/def_splice.py)
 	python3 scripts/def_splice.py --into $(ECO_DIR)/1_patched.def --wires $< --nets $(ECO_DIR)/eco_nets.txt --out $@
+# The later steps on the ECO's layout take its DEF as given (make -o), so what they made from
+# an earlier layout goes whenever the layout is made again.
 $(ECO_FINAL).def: $(ECO_DIR)/2_routed.def $(call sums,flow/eco_finish.tcl $(ECO_INPUTS))
+	rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/reports/handoff $(ECO_DIR)/final/$(DESIGN_TOP).lef \
+	    $(ECO_DIR)/final/*.lib $(ECO_DIR)/final/*.spef $(ECO_DIR)/final/$(DESIGN_TOP).pg.v
 	$(call eco_logged,finish,$(ECO_ENV) $(PLACE_ROUTE) flow/eco_finish.tcl)
 	cat $(ECO_DIR)/reports/final_checks.txt
 $(ECO_FINAL).gds: $(ECO_FINAL).def $(call sums,scripts/stream_gds.py)

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_libraries
 read_physical
 read_def $build/2_routed.def
+# a DEF carries no rules of global connection, so they are given again as the grid stage gives them
+add_global_connection -net $::env(POWER_NET) -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net $::env(GROUND_NET) -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 read_constraints $::env(FUNC_SDC)
 read_wire_rc
 set_dont_use $::env(DONT_USE_CELLS)
