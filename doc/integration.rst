@@ -3,62 +3,91 @@ Integration notes
 
 The DPD block goes into the chip as one hard macro of level ``dpd`` (module
 dpd_top, NUM_TERMS = 4) in sky130hd. It holds about 44,000 cells and nine
-SRAM macros. Its function, resets and budgets are given in the specification
-(doc/plan.rst), and its ports and registers in the interface description
-(doc/interface.rst). A figure measured on a layout names the run that made
-it.
+SRAM macros. Its function, resets and budgets are given in the specification,
+and its ports and registers in the interface description. A figure measured
+on a layout names the run that made it.
+
+These notes describe release 1.1, a functional ECO on the routed layout of
+release 1.0. It fixes one erratum of 1.0. The interface description (Register
+map) says that CTRL.START is ignored while BUSY is 1, but 1.0 registered a
+START written in the last busy cycle (the UPDATE cycle that ends an
+adaptation, and the last cycle of each abort) and ran one more adaptation.
+Release 1.1 drops that request. The same ECO corrects the duty cycle of
+dac_clk_o (Clocks). Four gates were added on free sites and one was retired,
+the core_clk mux was resized on its own site, and 17 nets were rerouted. No
+cell of 1.0 moved, and the pins, clock trees, met5 and the supply grid are
+those of 1.0, which sign-off's frozen check holds against the 1.0 database.
+The views of release 1.0 stay in handoff/.
 
 Views
 -----
 
-``make handoff`` builds every view from the final database of a layout run
-into build/dpd/handoff/ and renews the committed copies of the small text
-views. ``make signoff`` builds the same folder. Sign-off's rebuilt check holds
-each committed copy equal to the one just built, so a committed view belongs
-to the layout that sign-off judged. The first line of each committed view
-names its generator.
+``make handoff`` builds every view of release 1.1 from the final database of
+the ECO layout into build/eco/handoff/ and renews the committed copies of the
+small text views in handoff/1.1/. ``make handoff-1.0`` does the same for
+release 1.0 from its own layout, into build/dpd/handoff/ and handoff/.
+``make signoff`` builds both folders. The rebuilt check of each release's
+sign-off holds each committed copy equal to the one just built, so a committed
+view belongs to the layout that sign-off judged. The first line of each
+committed view names its generator.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
-     - Committed in
+     - Release 1.1
+     - Release 1.0
    * - layout with fill, streamed from the final DEF (the file that DRC and
        LVS read)
      - dpd_top.gds
      - build only
+     - build only
    * - gate netlist without and with supply pins, fill and tap cells left out
      - dpd_top.v, dpd_top.pg.v
      - build only
+     - build only
    * - abstract
      - dpd_top.lef
+     - handoff/1.1/
      - handoff/
    * - timing models of the functional mode
      - dpd_top.ss_100C_1v60.lib, dpd_top.ff_n40C_1v95.lib
+     - handoff/1.1/
      - handoff/
+   * - timing models of the shift mode
+     - dpd_top.shift.ss_100C_1v60.lib, dpd_top.shift.ff_n40C_1v95.lib
+     - handoff/1.1/
+     - none
    * - parasitics, maximum RC at ss and minimum RC at ff
      - dpd_top.ss_100C_1v60.spef, dpd_top.ff_n40C_1v95.spef
      - build only
+     - build only
    * - constraints of the functional and the shift mode
      - dpd_top.func.sdc, dpd_top.shift.sdc
+     - handoff/1.1/
      - handoff/
    * - timing sheet of the DAC and feedback lanes
      - timing_sheet.rst
+     - handoff/1.1/
      - doc/
 
 The timing models and the SPEF are written from parasitics extracted on the
 routed database with the kit's maximum and minimum calibre rules. Each corner
 is written in a session of its own with only that corner's libraries loaded,
 because with both loaded the fast model takes the slow clock-to-output and
-hides hold misses. The models are written from the functional constraints
-without the input driving cells, which would otherwise be counted into every
-arc. They leave out exceptions given with -to, which bound only the clock
-crossings inside the block.
+hides hold misses. The models of each mode are written from that mode's
+constraints without the input driving cells, which would otherwise be counted
+into every arc. They leave out exceptions given with -to, which bound only the
+clock crossings inside the block.
 
-The views in handoff/ are those of the layout of the run record Closure,
-written by make handoff on commit 0393eba's flow, and sign-off's rebuilt
-check held them equal to that build.
+The views of release 1.0 in handoff/ are those of the layout of the run
+record Closure, written by the hand-off of commit 0393eba's flow, and the run
+record Release 1.0 rebuilt them byte for byte from a clean clone. The views of
+release 1.1 in handoff/1.1/ are those of the ECO layout of the run record
+ECO 1.1, and their release is recorded in the run record Release 1.1. In both
+releases sign-off's rebuilt check held the committed views equal to the
+build.
 
 Outline and pins
 ----------------
@@ -71,8 +100,9 @@ the west and east edges. flow/pins.tcl places them from the floorplan alone,
 each on the nearest free track to its place in the group.
 
 The coordinates are pin centres along the edge, read from the abstract of the
-Four-term pass layout. The abstract in handoff/ is the reference, and the
-timing sheet gives the pin of each DAC and feedback lane.
+Four-term pass layout. The abstract in handoff/1.1/ is the reference, and
+the timing sheet gives the pin of each DAC and feedback lane. The ECO moved no
+pin, so the abstract of 1.0 has the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +230,9 @@ clock-to-output delay and one lane delay after the forwarded edge. The DAC
 port is timed against dac_clk_o at its pin with output delays of 7.2 ns and
 -0.6 ns, which the pad ring, the package and the DAC must keep. The block
 holds the data to leave between 0.65 ns (ff) and 3.56 ns (ss) after the
-dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns.
+dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns. On the 1.1
+layout the lanes leave 2.633 to 3.298 ns after the edge at ss, with a spread
+of 0.144 ns, and 0.887 to 1.060 ns at ff, as on 1.0.
 
 The DAC samples on the rising edge of dac_clk_o, so only that edge is bound to
 core_clk. The functional constraints hold it to the core_clk insertion budget
@@ -208,11 +240,24 @@ of 3.5 ns at ss by an output delay on dac_clk_o against core_clk, which only
 the router's timer reads, because OpenSTA finds no path to a pin that carries
 a clock. The falling edge is held by a minimum pulse width of 5.0 ns (45% of
 the period) on dac_clk_o, high and low, which OpenSTA and sign-off check at
-every corner. The chip therefore gets a duty cycle between 45% and 55% at the
-pin, before the pad ring adds its own distortion, and must check that against
-the DAC's minimum clock pulse widths. The high time is the longer one, because
-the clock mux at the root of the core_clk tree and the drive of the DAC leaf
-delay the falling edge more than the rising one.
+its pin at every corner. The chip therefore gets a duty cycle between 45% and
+55% at the pin, before the pad ring adds its own distortion. The
+specification gives no duty-cycle figure for the DAC's clock input, so 45% is
+the block's own bound, and the chip must confirm it against the DAC's minimum
+clock pulse widths. Release 1.0 held the falling edge to the same 3.5 ns
+output bound as the rising edge, a bound with no basis in the DAC port's
+requirements, and the router timed that edge 0.378 ns over it.
+
+The high time is the longer one, because dac_clk_o falls later after core_clk
+than it rises. On 1.0 the edges parted first at the core_clk mux at the root
+of the tree, a mux2_8 data mux, which falls 0.30 ns slower than it rises at
+ss. Release 1.1 has a mux2_4 on the same site, the size that parts
+the edges least, which raises the core_clk insertion at ss from 3.213 ns to
+3.310 ns. The DAC branch still adds about 0.18 ns at ss, in its clkbuf_4 pad
+on a 410 µm wire, the leaf inverter and the buf_4 driver. That part stays,
+because the pad cannot grow in place (a tap and a clock inverter abut it) and
+any added stage would push the rising edge past its 3.5 ns bound, which it
+meets by 3 ps at ss.
 
 fb_clk_i is timed at its pin, with input delays of 5.5 ns and 1.2 ns on
 fb_data_i. The capture flops sit at their pins on a balanced fb_clk_i tree,
@@ -222,26 +267,29 @@ flop within 0.6 ns.
 .. list-table::
    :header-rows: 1
 
-   * - Insertion
+   * - Insertion on the 1.1 layout (ns)
      - ss_100C_1v60
      - ff_n40C_1v95
    * - core_clk, at the register and SRAM clock pins (at most 3.5 ns at ss)
-     - 3.213
-     - 1.219
-   * - dac_clk_o, at its pin from the core_clk pin, early to late
-     - 3.077 to 3.400
-     - 1.148 to 1.269
+     - 3.310, skew 0.222
+     - 1.238
+   * - dac_clk_o rising edge, at its pin from the core_clk pin, early to late
+       (late at most 3.5 ns at ss)
+     - 3.164 to 3.497
+     - 1.166 to 1.288
    * - dac_clk_o, high and low time at its pin (each at least 5.0 ns)
-     - 5.988 and 5.077
-     - 5.676 and 5.422
+     - 5.868 and 5.211
+     - 5.668 and 5.432
    * - fb_clk_i, at the feedback capture flops, early to late (at most 3.0 ns
        at ss)
      - 1.597 to 1.773
      - 0.603 to 0.671
 
-The timing sheet (doc/timing_sheet.rst) gives the insertion of dac_clk_o and
-fb_clk_i, the high and low time of dac_clk_o, and every lane's window and
-slack at both corners, from the run that writes the views.
+The figures are those of the run record ECO 1.1. The timing sheet of 1.1
+(handoff/1.1/timing_sheet.rst) gives the insertion of dac_clk_o and fb_clk_i,
+the high and low time of dac_clk_o, and every lane's window and slack at both
+corners, from the run that writes the views. The sheet of 1.0
+(doc/timing_sheet.rst) has the same tables without the high and low time.
 
 Constraints
 -----------
@@ -261,14 +309,18 @@ The block has two timing modes.
      - 0
      - 0
      - core_clk, dac_clk_o, fb_clk_i, apb_clk
-     - constraints/func.sdc
-     - handoff/dpd_top.func.sdc
+     - constraints/func.sdc with eco/dac_clock.sdc.patch
+     - handoff/1.1/dpd_top.func.sdc
    * - shift
      - 1
      - a scan_clk input
      - scan_clk
      - constraints/shift.sdc
-     - handoff/dpd_top.shift.sdc
+     - handoff/1.1/dpd_top.shift.sdc
+
+The ECO reads a patched copy of the functional constraints, which holds the
+falling edge of dac_clk_o by its pulse width (Clocks). Release 1.0 reads
+constraints/func.sdc as it stands, and its chip files are in handoff/.
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, or from the forwarded clock's pin for the DAC and feedback ports
@@ -284,11 +336,11 @@ file is written out as the list of ports that it selects.
 
 To time the block alone, read the netlist dpd_top.v, the kit's Liberty of the
 corner and the SRAMs' typical Liberty, then the SPEF of the corner and last
-the chip's SDC of the mode. At ss the chip's files give the same setup and
-hold slack at every port, and over the whole design, as the block's files,
-within 1 ps; make handoff checks this in both modes. At ff the register
-nearest the mean is another one, so the port budgets there move by the ff
-offset in the comment (under 0.03 ns on the Four-term pass layout).
+the chip's SDC of the mode. The chip's files give the same setup and hold
+slack at every port, and over the whole design, as the block's files within
+1 ps, and make handoff checks this at ss and at ff in both modes. At ff the
+chip's files name the same reference registers as at ss, and the read-back
+there is within 1 ps as well.
 
 At the chip, the block's ports become the pins of its instance and the
 chip's constraints replace the port delays. The budgets of the specification
@@ -352,31 +404,34 @@ scan_en is a scan_clk input with its own buffer tree.
      - 710
      - core_clk, fb_clk_i, apb_clk
 
-The chain lengths are those of the Four-term pass layout, and the
-layout of the run record Closure has the same. The project's scan shift check shifts a pattern
-through every chain of the final netlist.
+The chain lengths are those of the Four-term pass layout, and the layout of
+the run record Closure has the same. The project's scan shift check shifts a
+pattern through every chain of the final netlist.
 
 Scan shift runs at 25 MHz (scan_clk at 40.0 ns). The shift mode times both the
 shift and the capture paths, with every port 10 ns in and out from the mean
-scan_clk arrival. The timing models are written in the functional mode only
-and hold no shift arcs, so the chip times scan shift through the block on the
-netlist. Either dpd_top.v is timed alone with the SPEF of the corner and
+scan_clk arrival. Release 1.1 hands off timing models of the shift mode
+(Shift-mode models and model check), so the chip can time scan shift through
+the block on those models. Scan shift can also be timed on the netlist.
+Either dpd_top.v is timed alone with the SPEF of the corner and
 dpd_top.shift.sdc, or the chip reads the block's netlist and SPEF for its
 instance (read_spef -path) in a flat run under the chip's shift constraints.
+Release 1.0 has functional models only.
 
 Shift-mode models and model check
 ---------------------------------
 
-The shift mode has Liberty models of its own, dpd_top.shift.ss_100C_1v60.lib
-and dpd_top.shift.ff_n40C_1v95.lib, with the libraries
-dpd_top_shift_ss_100C_1v60 and dpd_top_shift_ff_n40C_1v95 and the cell
-dpd_top. flow/views.tcl writes them as it writes the functional models, one
-corner in a session of its own, from constraints/shift.sdc without the input
-driving cells, on the SPEF that the functional session of the same corner
-wrote. The make variable VIEW_MODES in flow/handoff.mk names the modes whose
-models are handed off. Its default, func, gives exactly the views of release
-1.0, and VIEW_MODES = func shift adds the shift models to build/dpd/handoff/
-and handoff/, where sign-off's rebuilt check holds them like the other views.
+In release 1.1 the shift mode has Liberty models of its own,
+dpd_top.shift.ss_100C_1v60.lib and dpd_top.shift.ff_n40C_1v95.lib, with the
+libraries dpd_top_shift_ss_100C_1v60 and dpd_top_shift_ff_n40C_1v95 and the
+cell dpd_top. flow/views.tcl writes them as it writes the functional models,
+one corner in a session of its own, from the shift constraints without the
+input driving cells, on the SPEF that the functional session of the same
+corner wrote. The make variable VIEW_MODES in flow/handoff.mk names the
+modes whose models are handed off. The hand-off of 1.1 sets it to func shift,
+which puts the shift models in build/eco/handoff/ and handoff/1.1/, where
+sign-off's rebuilt check holds them like the other views. The hand-off of 1.0
+keeps the default, func, which gives exactly the views of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +453,7 @@ apb_clk, core_clk, fb_clk_i, apb_penable, apb_rst_n, fb_rst_n and test_mode
 have no arc in the shift mode, and flat timing gives them no path either.
 
 make model-check holds the four models (func and shift, ss and ff) against
-flat timing of the final layout with scripts/model_check.py, one corner in a
+flat timing of the layout with scripts/model_check.py, one corner in a
 session of its own. The flat run reads dpd_top.v, the kit's Liberty of the
 corner, the SRAMs' typical Liberty, the SPEF of the corner and the chip's SDC
 of the model's mode. A second run reads the same libraries and the model,
@@ -428,36 +483,39 @@ a table over a few input slews and output loads, which the timer
 interpolates where flat timing computes every stage, so a sound model differs
 by some picoseconds. An arc that lost a derate, a clock or its corner differs
 by a tenth of a nanosecond or more. make model-check-bad adds 0.2 ns to the
-setup arc of modem_data_i[5] in a copy of the functional ss model, and the
-check must fail on that port alone::
+setup arc of modem_data_i[5] in a copy of the functional ss model of the 1.0
+layout, and the check must fail on that port alone::
 
    FAIL  modem_data_i[5] setup rise: flat 3.6496, model 3.45, difference -0.1996
 
-On the 1.0 layout, make model-check passes every model. A positive difference
-is a model arrival later than flat timing.
+On the 1.1 layout (run record ECO 1.1), make model-check passes every model
+against the tolerance of 20 ps. A positive difference is a model arrival later
+than flat timing. The functional models have two fewer checks than on 1.0,
+because the 1.1 constraints give the falling edge of dac_clk_o no output
+delay.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
      - Checks compared
-     - Largest difference (ns)
+     - Largest difference (ps)
      - At
    * - dpd_top.ss_100C_1v60.lib
-     - 684
-     - +0.010
+     - 682
+     - +8.2
      - dac_data_o[16], latest falling arrival
    * - dpd_top.ff_n40C_1v95.lib
-     - 684
-     - +0.002
+     - 682
+     - +2.2
      - dac_data_o[16], latest falling arrival
    * - dpd_top.shift.ss_100C_1v60.lib
      - 724
-     - +0.012
+     - +12.0
      - scan_out[7], latest rising arrival
    * - dpd_top.shift.ff_n40C_1v95.lib
      - 724
-     - +0.004
+     - +3.8
      - dac_clk_o, latest falling arrival
 
 The check does not compare the arcs of a clock's source port (core_clk,
@@ -471,8 +529,8 @@ models hold the resets as checks against the clock at the block's pin, with
 the insertion of the capturing clock inside the arc, so under that bound they
 give more slack than flat timing. Flat timing also ends the bound at pins that
 have no check, such as antenna diodes. The reset bound must be timed on the
-netlist. The figures below are worst slacks of the bound in ns, on the 1.0
-layout, make model-check.
+netlist. The figures below are worst slacks of the bound in ns, from make
+model-check on the 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +547,9 @@ layout, make model-check.
      - 10.314
    * - core_rst_n, fall
      - 6.681
-     - 12.203
+     - 12.303
      - 9.638
-     - 11.596
+     - 11.619
    * - apb_rst_n, rise
      - 9.822
      - 11.047
@@ -514,9 +572,10 @@ layout, make model-check.
      - none
 
 Checks that neither side times are listed in the report and not counted:
-test_mode and apb_penable in both modes, scan_clk, scan_en, scan_out and the
-resets outside their bound in the functional mode, and apb_clk, core_clk,
-fb_clk_i, apb_rst_n and fb_rst_n in the shift mode.
+test_mode and apb_penable in both modes, scan_clk, scan_en, scan_out, the
+falling edge of dac_clk_o and the resets outside their bound in the
+functional mode, and apb_clk, core_clk, fb_clk_i, apb_rst_n and fb_rst_n in
+the shift mode.
 
 SRAM timing
 -----------
@@ -534,8 +593,8 @@ which no cell meets.
 Checked and not checked
 -----------------------
 
-make handoff on the Four-term pass layout, and again on the layout of the run
-record Closure, checked the following:
+make handoff on the Four-term pass layout, and again on the layouts of the
+run records Closure and ECO 1.1, checked the following:
 
 - The abstract's VPWR and VGND pins equal the DEF's met5 straps, 75 and 76
   of them.
@@ -545,24 +604,34 @@ record Closure, checked the following:
   session with one corner loaded.
 - Sign-off's rebuilt check passes on the committed views against that build.
 
-OpenSTA, reading the netlist and the ss SPEF of the Four-term pass layout, gives the
-same worst setup and hold slack under the chip's and the block's file of each
-mode, within 0.1 ps, and reads the chip's files without the sign-off command's
-procedures.
+OpenSTA, reading the netlist and the ss SPEF of the Four-term pass layout,
+gives the same worst setup and hold slack under the chip's and the block's
+file of each mode, within 0.1 ps, and reads the chip's files without the
+sign-off command's procedures.
+
+On the 1.1 layout (run record ECO 1.1) these were checked as well:
+
+- The functional models against flat timing of the netlist and SPEF under
+  the chip's functional SDC, within 8.2 ps at ss and 2.2 ps at ff, where the
+  model check allows 20 ps.
+- Scan shift with a timing model. The shift models agree with flat timing
+  under the chip's shift SDC within 12.0 ps at ss and 3.8 ps at ff.
+- The chip's SDC against the block's at ff, within 1 ps in both modes.
 
 These were not checked:
 
-- The timing models against flat timing of the netlist at the chip, which
-  sign-off does not judge.
-- The chip's SDC against the block's at ff, where the reference registers
-  differ.
 - Whether the chip's router and checker accept a strap that meets the block's
   met5 pins inside the abstract's met5 obstruction.
-- Scan shift with a timing model, since none is written for the shift mode.
+- The reset bounds (set_max_delay -ignore_clock_latency on core_rst_n,
+  fb_rst_n and apb_rst_n), which the models cannot carry. They must be timed
+  on the netlist.
+- The arcs of the models' clock ports (minimum period, pulse width and clock
+  tree path), which the model check does not compare.
 
-The whole sign-off of the run record Closure gives SIGNOFF PASS, and the
-project's clock report, port sheet, scan shift, utilization and netlist reset
-checks pass on the same layout. The smallest margin is the shift-mode hold of
-dac_clk_o at ff (+0.028 ns). The router times the falling edge of dac_clk_o
-0.378 ns over the 3.5 ns bound of the functional constraints, which sign-off
-does not time.
+The whole sign-off of the run record ECO 1.1 passes on the 1.1 layout, with a
+setup slack of +0.280 ns (func, ss), a hold slack of +0.030 ns (shift, ff)
+and no slew or capacitance miss. The project's clock report, port sheet, scan
+shift, utilization and netlist reset checks pass on the same layout. The
+smallest margin is the rising edge of dac_clk_o, 3 ps inside its 3.5 ns bound
+in the router's timing, which sign-off does not time. The next is the
+shift-mode hold at dac_clk_o at ff, +0.030 ns (+0.028 ns on 1.0).

@@ -117,8 +117,8 @@ start-busy-1.0: $(ECO_SRC)/.made
 	test $$(grep -cE $(START_BUSY_FAILURES) $(START_BUSY_OLD)/run.log) -eq 6
 	test $$(grep -c '\] ERROR ' $(START_BUSY_OLD)/run.log) -eq 6
 
-# sign-off's function checks on the patched rtl and bench
+# sign-off's bench and coverage checks on the patched rtl and bench; its mutants run in make signoff
 bench-1.1: $(ECO_SRC)/.made
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench-1.1
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench-1.1
 
 .PHONY: start-busy-1.0 bench-1.1
