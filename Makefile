@@ -11,15 +11,18 @@ ECO_SIGNOFF_CONFIG = signoff/dpd_eco.toml
 REF_BUILD = build/tb-ref
 
 help:
-	@echo "make test        checks that run on every landing (about 6 minutes)"
-	@echo "make model-test  reference model tests"
-	@echo "make ref-check   reference checker against the model's vectors"
-	@echo "make bench       sign-off's lock, design, bench, coverage and mutants checks"
-	@echo "make reset-x     four-state check that no control output is unknown after reset"
-	@echo "make flow-ci     synthesis and the flow through placement, with its checks"
-	@echo "make handoff     hand-off views from the final layout, renewing handoff/ and doc/timing_sheet.rst"
-	@echo "make model-check timing models of both modes against flat timing of the final netlist"
-	@echo "make signoff     every stage to GDS and views, the project's checks and the whole sign-off"
+	@echo "make test          checks that run on every landing"
+	@echo "make model-test    reference model tests"
+	@echo "make ref-check     reference checker against the model's vectors"
+	@echo "make bench         sign-off's lock, design, bench, coverage and mutants checks (1.0)"
+	@echo "make bench-1.1     sign-off's lock, design, bench and coverage checks on the patched rtl and bench"
+	@echo "make start-busy-1.0  the start-request run on the 1.0 rtl, which must fail"
+	@echo "make reset-x       four-state check that no control output is unknown after reset"
+	@echo "make flow-ci       synthesis and the flow through placement, with its checks"
+	@echo "make eco           the ECO of release 1.1 on the routed layout of release 1.0"
+	@echo "make handoff       hand-off views of release 1.1, renewing handoff/1.1 (handoff-1.0: handoff/ and doc/timing_sheet.rst)"
+	@echo "make model-check   timing models of both modes against flat timing of the final netlist"
+	@echo "make signoff       both layouts to GDS and views, the project's checks and both whole sign-offs"
 
 # reference model
 model-test:
@@ -97,9 +100,10 @@ signoff-run-bad: $(FINAL_DEF)
 PICTURE_DEF ?= $(BUILD_DIR)/7_placed.def
 PICTURE ?= build/pictures/placed.png
 PICTURE_WIDTH ?= 1200
+PICTURE_AREA ?=
 picture:
 	mkdir -p $(dir $(PICTURE)) build/pictures
-	DEF=$(abspath $(PICTURE_DEF)) IMAGE=$(abspath $(PICTURE)) WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	DEF=$(abspath $(PICTURE_DEF)) IMAGE=$(abspath $(PICTURE)) WIDTH=$(PICTURE_WIDTH) AREA="$(PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > build/pictures/picture.log 2>&1 || { tail -n 20 build/pictures/picture.log; exit 1; }
 
 .PHONY: picture

@@ -1,19 +1,24 @@
 FEED_DEF ?= $(BUILD_DIR)/7_placed.def
 FEED_CONFIG = signoff/dpd.toml
+# release 1.1 keeps the grid of 1.0, so its configuration takes the same points
+FEED_CONFIG_ECO = signoff/dpd_eco.toml
 FEED_DIR = $(BUILD_DIR)/feed_points
 
 # writes the feed points from DEF $(1) into a copy $(2) of the configuration, or into the configuration itself
-feed_points = python3 scripts/feed_points.py --def $(1) --nets $(POWER_NET) $(GROUND_NET) --config $(FEED_CONFIG) --out $(2)
+feed_points = python3 scripts/feed_points.py --def $(1) --nets $(POWER_NET) $(GROUND_NET) --config $(if $(3),$(3),$(FEED_CONFIG)) --out $(2)
 
 # feed points of the ir check, written into the configuration
 feed-points: $(BUILD_DIR)/7_placed.odb
 	$(call feed_points,$(FEED_DEF),$(FEED_CONFIG))
+	$(call feed_points,$(FEED_DEF),$(FEED_CONFIG_ECO),$(FEED_CONFIG_ECO))
 
 # the committed points must equal those of the placed design
 feed-points-check: $(BUILD_DIR)/7_placed.odb
 	mkdir -p $(FEED_DIR)
 	$(call feed_points,$(FEED_DEF),$(FEED_DIR)/dpd.toml)
 	diff -u $(FEED_CONFIG) $(FEED_DIR)/dpd.toml
+	$(call feed_points,$(FEED_DEF),$(FEED_DIR)/dpd_eco.toml,$(FEED_CONFIG_ECO))
+	diff -u $(FEED_CONFIG_ECO) $(FEED_DIR)/dpd_eco.toml
 
 # a moved strap must fail the comparison on its two points alone, and a slanted one must stop the script
 feed-points-check-bad: $(BUILD_DIR)/7_placed.odb
