@@ -16,7 +16,7 @@ help:
 	@echo "make ref-check     reference checker against the model's vectors"
 	@echo "make bench         sign-off's lock, design, bench, coverage and mutants checks (1.0)"
 	@echo "make bench-1.1     sign-off's lock, design, bench and coverage checks on the patched rtl and bench"
-	@echo "make start-busy-1.0  the start-request run on the 1.0 rtl, which must fail"
+	@echo "make start-busy    the start-request run, which must fail on the 1.0 rtl and pass on 1.1"
 	@echo "make reset-x       four-state check that no control output is unknown after reset"
 	@echo "make flow-ci       synthesis and the flow through placement, with its checks"
 	@echo "make eco           the ECO of release 1.1 on the routed layout of release 1.0"
@@ -42,7 +42,7 @@ ref-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench bench-1.1 start-busy-1.0 flow-ci feed-points-check feed-points-check-bad
+TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench bench-1.1 start-busy flow-ci feed-points-check feed-points-check-bad
 
 # each target is run and counted, so that one failure does not hide the others
 test:

@@ -117,8 +117,18 @@ start-busy-1.0: $(ECO_SRC)/.made
 	test $$(grep -cE $(START_BUSY_FAILURES) $(START_BUSY_OLD)/run.log) -eq 6
 	test $$(grep -c '\] ERROR ' $(START_BUSY_OLD)/run.log) -eq 6
 
+# the same run on the patched rtl must pass
+START_BUSY_NEW = $(ECO_DIR)/start-busy-1.1
+start-busy: start-busy-1.0
+	mkdir -p $(START_BUSY_NEW)
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(START_BUSY_OLD)/files.f > $(START_BUSY_NEW)/files.f
+	$(SIMULATE) $(START_BUSY_NEW)/files.f dpd_tb +test=start_busy +period_ns=11.111 > $(START_BUSY_NEW)/run.log 2>&1 || true
+	grep -E '(\] ERROR |^BENCH)' $(START_BUSY_NEW)/run.log | cut -c1-160
+	test "$$(grep '^BENCH ' $(START_BUSY_NEW)/run.log | tail -n 1)" = "BENCH PASS"
+	! grep -q '\] ERROR ' $(START_BUSY_NEW)/run.log
+
 # sign-off's bench and coverage checks on the patched rtl and bench; its mutants run in make signoff
 bench-1.1: $(ECO_SRC)/.made
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench-1.1
 
-.PHONY: start-busy-1.0 bench-1.1
+.PHONY: start-busy-1.0 start-busy bench-1.1
