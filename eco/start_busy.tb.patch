@@ -1,22 +1,31 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 8f1db24..539e523 100644
+index 8f1db24..94e9dea 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -140,6 +140,149 @@ adaptations have a linear error to remove. The error must fall by at least
+@@ -140,6 +140,223 @@ adaptations have a linear error to remove. The error must fall by at least
  6 dB in test=workload and by at least 3 dB for each step in test=two_steps.
  These limits are the bench's own.
  
 +START near the end of BUSY
 +--------------------------
 +
-+test=start_busy places a CTRL write of START in given core_clk cycles around
-+the end of BUSY. A START executed while BUSY is 1 must start nothing, and one
-+executed once BUSY is 0 must start exactly one adaptation. The run uses
-+uniform random traffic at N_CORR = 16, LAG_OFFSET = 380 and MU_SHIFT = 31. At
-+that shift every update rounds to zero, so step 3 keeps the identity set. The
-+amplifier fraction is set to the phase of fb_clk_i after dac_clk_o, so that
-+the correlation peak falls on one lag. With the fraction near half a sample,
-+a noise lag reached a window edge with one seed in 40.
++The START placements put a CTRL write of START in given core_clk cycles
++around the end of BUSY. A START executed while BUSY is 1 must start nothing,
++and one executed once BUSY is 0 must start exactly one adaptation. Sign-off
++runs the placements at the end of test=reset_core, and test=start_busy runs
++them alone after the start of the bench.
++
++The STEP_CHANGED ending needs LOADED at 0, and the counts start from
++ADAPT_COUNT 0 with EVENTS clear and the sequencer idle. test=reset_core ends
++in that state, because its last core reset is followed by a check of every
++reset value. The latency table is measured afresh before the placements.
++
++The placements use uniform random traffic at N_CORR = 16, LAG_OFFSET = 380
++and MU_SHIFT = 31. At that shift every update rounds to zero, so step 3 keeps
++the identity set. The amplifier fraction is set to the phase of fb_clk_i
++after dac_clk_o, so that the correlation peak falls on one lag. With the
++fraction near half a sample, a noise lag reached a window edge with one seed
++in 40.
 +
 +BUSY ends a fixed number of cycles after a reference cycle, which depends on
 +how the adaptation ends.
@@ -33,7 +42,7 @@ index 8f1db24..539e523 100644
 +     - capture start, from the STATUS polls
 +     - UPDATE
 +   * - STEP_CHANGED
-+     - START while STATUS.LOADED is 0, before any load of the run
++     - START while STATUS.LOADED is 0, before any load since the reset
 +     - the boundary at which the capture starts
 +     - CAPTURE
 +   * - FB_RESET
@@ -93,57 +102,122 @@ index 8f1db24..539e523 100644
 +leave UNDERFLOW in FIFO_STATUS. At the end STATUS must be idle, EVENTS clear
 +and step 3's words still the identity.
 +
-+The run was made with seed 1 on the RTL in which a CTRL write sets START
-+only while BUSY is 0, and on the RTL of release 1.0. The wall times are from
-+the shared build machine.
++The results below are from seed 1 (+verilator+seed+1, as in sign-off) on the
++RTL in which a CTRL write sets START only while BUSY is 0, and on the RTL of
++release 1.0. Verilator was built as under Running. The wall times are from
++the shared build machine, so the instruction counts under
++``valgrind --tool=callgrind`` are the steadier measure of cost.
 +
 +.. list-table::
 +   :header-rows: 1
 +
-+   * - RTL
++   * - Run
++     - RTL
 +     - Simulator
 +     - Simulated time
 +     - Wall time
 +     - Result
-+   * - START gated by BUSY
-+     - Verilator 5.046, built as under Running
-+     - 3.28 ms
-+     - 9.9 s
-+     - BENCH PASS
-+   * - START gated by BUSY
-+     - the team's simulator (tools/README.rst)
-+     - 2.93 ms
-+     - 3.1 s with its compile
-+     - BENCH PASS
-+   * - START gated by BUSY
-+     - ``signoff run ... --only bench``
-+     - 3.18 ms
-+     - 6.0 s
-+     - BENCH PASS
-+   * - release 1.0
++   * - test=reset_core without the placements
++     - START gated by BUSY
 +     - Verilator 5.046
-+     - 3.73 ms
-+     - 14.1 s
++     - 0.66 ms
++     - 1.5 s
++     - BENCH PASS
++   * - test=reset_core
++     - START gated by BUSY
++     - Verilator 5.046
++     - 3.89 ms
++     - 8.5 s
++     - BENCH PASS
++   * - test=start_busy
++     - START gated by BUSY
++     - Verilator 5.046
++     - 3.18 ms
++     - 6.5 s
++     - BENCH PASS
++   * - test=reset_core without the placements
++     - START gated by BUSY
++     - the team's simulator (tools/README.rst)
++     - 0.66 ms
++     - 2.1 s with its compile
++     - BENCH PASS
++   * - test=reset_core
++     - START gated by BUSY
++     - the team's simulator
++     - 3.78 ms
++     - 4.0 s with its compile
++     - BENCH PASS
++   * - test=start_busy
++     - START gated by BUSY
++     - the team's simulator
++     - 2.93 ms
++     - 3.0 s with its compile
++     - BENCH PASS
++   * - test=reset_core
++     - release 1.0
++     - Verilator 5.046
++     - 4.45 ms
++     - 8.7 s
 +     - BENCH FAIL, 6 errors
++   * - test=start_busy
++     - release 1.0
++     - Verilator 5.046
++     - 4.18 ms
++     - 8.3 s
++     - BENCH FAIL, 6 errors
++
++Under callgrind, on the model that sign-off builds, test=reset_core took
++31.8·10^9 instructions with the placements and 5.6·10^9 without them. The
++twelve runs took 144.7·10^9 against 118.5·10^9, so test=reset_core is now the
++longest run, ahead of test=update_race (28.6·10^9). In
++``signoff run ... -j 4 --only design,bench`` test=reset_core took 6.1 s and
++9.3 s in two runs against 1.1 s and 1.4 s without the placements, and the
++twelve runs took 28.0 s and 39.9 s together against 23.1 s and 35.7 s. Each
++pair was taken one run after the other, at a different load of the shared
++machine. A third run with the placements took 43.8 s, and sign-off then noted
++that the runs passed 40 s.
++
++The placements cost about the same in any run that ends in the reset state,
++because they use nothing else of it. Two scratch copies of the bench (not
++committed) ran them at the end of test=cases and of test=update_race, each
++after a minimum core reset and a check of the reset values. Over the seeds 1
++to 40 in the team's simulator the placements took 3.16 ms of simulated time
++on average in test=reset_core, 3.27 ms in test=update_race and 3.32 ms in
++test=cases. The spread comes from the number of timed STATUS reads that the
++search for the last busy cycle needs. test=reset_core also needs no core
++reset of its own. In test=cases the LAG_EDGE
++abort ended with DONE with the seeds 8 and 9 until fb_clk_i was stopped
++again and released at a rising slot before the placements. Its FIFO_TIMEOUT
++step releases the clock at any slot, which can turn the phase of fb_clk_i by
++half a period, while the amplifier fraction is set from the phase at the
++start of the run. A host that stops fb_clk_i needs the same release.
 +
 +BUSY fell 11,331 cycles after the capture start at the end of an adaptation,
 +at the capture start after STEP_CHANGED, 2 cycles after the feedback reset,
 +9 or 10 cycles after fb_clk_i stopped (by the seed's phase of fb_clk_i),
 +2,047 cycles after the first boundary after the flush for FIFO_TIMEOUT, and
-+3,113 cycles after the capture start for LAG_EDGE. The run passed with the
-+seeds 1 to 60 in the team's simulator and 1 to 12 in Verilator.
++3,113 cycles after the capture start for LAG_EDGE. test=reset_core passed
++with the seeds 1 to 12 in Verilator. In the team's simulator the placements
++passed in it with the seeds 1 to 40, and the run failed with the seeds 8, 19,
++21 and 39 only by errors of its own that come before the placements and
++occur without them as well. test=start_busy passed with the seeds 1 to 60 in
++the team's simulator and 1 to 12 in Verilator.
 +
-+On the RTL of release 1.0 every seed (1 to 30 in the team's simulator, 1 to
-+6 in Verilator) failed at the last busy cycle of each ending and nowhere
-+else. A START 2 to 4 cycles before BUSY fell was ignored there too. With seed
-+1 in Verilator the run printed::
++On the RTL of release 1.0 every seed failed at the last busy cycle of each
++ending and nowhere else in the placements: 1 to 6 in Verilator for both runs, 1 to 12 in the
++team's simulator for test=reset_core and 1 to 30 for test=start_busy. A
++START 2 to 4 cycles before BUSY fell was ignored there too. With seed 1 in
++Verilator test=start_busy printed::
 +
-+    ERROR START in the last busy cycle of a STEP_CHANGED abort (cycle 16440) started an adaptation: STATUS 00000005 (FLUSH) just after it, then EVENTS STEP_CHANGED and ADAPT_COUNT 0, expected IDLE, no event and ADAPT_COUNT 0
-+    ERROR START in the last busy cycle of an adaptation (cycle 144507) started an adaptation: STATUS 00000635 (FLUSH) just after it, then EVENTS DONE and ADAPT_COUNT 11, expected IDLE, no event and ADAPT_COUNT 10
-+    ERROR START in the last busy cycle of an FB_RESET abort (cycle 205530) started an adaptation: STATUS 00000235 (FLUSH) just after it, then EVENTS DONE and ADAPT_COUNT 15, expected IDLE, no event and ADAPT_COUNT 14
-+    ERROR START in the last busy cycle of a SLIP abort (cycle 232143) started an adaptation: STATUS 00000235 (FLUSH) just after it, then EVENTS DONE and ADAPT_COUNT 16, expected IDLE, no event and ADAPT_COUNT 15
-+    ERROR START in the last busy cycle of a FIFO_TIMEOUT abort (cycle 280631) started an adaptation: STATUS 00000235 (FLUSH) just after it, then EVENTS DONE and ADAPT_COUNT 17, expected IDLE, no event and ADAPT_COUNT 16
-+    ERROR START in the last busy cycle of a LAG_EDGE abort (cycle 330849) started an adaptation: STATUS 00000235 (FLUSH) just after it, then EVENTS LAG_EDGE and ADAPT_COUNT 17, expected IDLE, no event and ADAPT_COUNT 17
++    ERROR START in the last busy cycle of a STEP_CHANGED abort (cycle 20536) started an adaptation: STATUS 00000005 (FLUSH) just after it, then EVENTS STEP_CHANGED and ADAPT_COUNT 0, expected IDLE, no event and ADAPT_COUNT 0
++    ERROR START in the last busy cycle of an adaptation (cycle 136315) started an adaptation: STATUS 00000635 (FLUSH) just after it, then EVENTS DONE and ADAPT_COUNT 10, expected IDLE, no event and ADAPT_COUNT 9
++    ERROR START in the last busy cycle of an FB_RESET abort (cycle 223956) started an adaptation: STATUS 00000235 (FLUSH) just after it, then EVENTS DONE and ADAPT_COUNT 16, expected IDLE, no event and ADAPT_COUNT 15
++    ERROR START in the last busy cycle of a SLIP abort (cycle 250594) started an adaptation: STATUS 00000235 (FLUSH) just after it, then EVENTS DONE and ADAPT_COUNT 17, expected IDLE, no event and ADAPT_COUNT 16
++    ERROR START in the last busy cycle of a FIFO_TIMEOUT abort (cycle 301111) started an adaptation: STATUS 00000235 (FLUSH) just after it, then EVENTS DONE and ADAPT_COUNT 18, expected IDLE, no event and ADAPT_COUNT 17
++    ERROR START in the last busy cycle of a LAG_EDGE abort (cycle 371809) started an adaptation: STATUS 00000235 (FLUSH) just after it, then EVENTS LAG_EDGE and ADAPT_COUNT 18, expected IDLE, no event and ADAPT_COUNT 18
++
++test=reset_core printed the same six lines with other cycle numbers, the
++first at cycle 73461.
 +
 +An adaptation started after STEP_CHANGED or LAG_EDGE ends in the same abort,
 +so ADAPT_COUNT stays and the abort's flag is set again. The other four ran to
@@ -152,34 +226,66 @@ index 8f1db24..539e523 100644
  Runs
  ----
  
-@@ -245,6 +388,14 @@ Runs
+@@ -175,7 +392,8 @@ Runs
+        ID, each followed by an access in the first apb_clk cycle after the
+        release and by a FIFO_STATUS read (no flag, not running, LEVEL at most
+        3). The FIFO pointers stand at a different place at each of these 90
+-       resets.
++       resets. The run ends with the START placements (see START near the
++       end of BUSY).
+      - R3, R9
+    * - test=reset_fb
+      - Feedback reset in the capture (FB_RESET, registers and APB untouched,
+@@ -245,6 +463,15 @@ Runs
         run checks the reads of ALIGN_A and ALIGN_B in ALIGN against their
         reset value 0.
       - R2, C1, C3, C4, C5
 +   * - test=start_busy
-+     - START written in each of the cycles from 4 before to 2 after BUSY
-+       falls at the end of an adaptation, and in the last busy cycle of a
-+       STEP_CHANGED, FB_RESET, SLIP, FIFO_TIMEOUT and LAG_EDGE abort. The
-+       cycle of each write is confirmed by BLOCK_COUNT reads, and the end of
-+       BUSY is located with timed STATUS reads (see START near the end of
-+       BUSY).
++     - The START placements alone, which sign-off runs at the end of
++       test=reset_core. START is written in each of the cycles from 4 before
++       to 2 after BUSY falls at the end of an adaptation, and in the last
++       busy cycle of a STEP_CHANGED, FB_RESET, SLIP, FIFO_TIMEOUT and
++       LAG_EDGE abort. The cycle of each write is confirmed by BLOCK_COUNT
++       reads, and the end of BUSY is located with timed STATUS reads (see
++       START near the end of BUSY).
 +     - none
  
  Every run has a watchdog on its total time and on each step, and ends with
  BENCH PASS or with BENCH FAIL and the first error.
-@@ -478,6 +629,12 @@ Not covered
+@@ -260,7 +487,8 @@ time on the shared machine, so the two totals do not compare. Under
+ ``valgrind --tool=callgrind`` with seed 1 the twelve runs took 124.5·10^9
+ instructions, against 122.1·10^9 for the previous bench. test=cases grew from
+ 11.1·10^9 to 18.9·10^9 and test=update_race fell from 40.0·10^9 to
+-30.2·10^9.
++30.2·10^9. These figures do not include the START placements at the end of
++test=reset_core, whose cost is given under START near the end of BUSY.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -478,6 +706,12 @@ Not covered
  - The linearization figures are the bench's measure at the amplifier model,
    not a requirement, and their limits are the bench's own.
  - Timing. Every check runs with zero delays.
 +- START in the last busy cycle of a STEP_CHANGED caused by a POWER_STEP
 +  write. That abort ends within two cycles of its write, and one APB master
-+  cannot execute a START so soon after it. test=start_busy places START at
++  cannot execute a START so soon after it. The START placements put it at
 +  the end of the STEP_CHANGED that LOADED at 0 gives at the capture start.
 +- START in the cycles before and after the end of an abort other than its
 +  last busy cycle, and at the end of an FB_RESET or SLIP that comes in FLUSH.
  - Two mutants of the control draw survive, and neither changes what the
    specification defines at the ports. With tap_last_q[3] stuck at 0,
    dpd_align shifts its tap register once more after the fourth tap of a
+@@ -513,7 +747,9 @@ twelve with ``signoff run signoff/dpd.toml --only design,bench``.
+ 
+ Utility tasks with many callers run in processes of their own behind a short
+ handshake. Verilator inlines every task call, and with the calls inlined the
+-bench took over half an hour to compile.
++bench took over half an hour to compile. The START placements step through
++clock edges rather than wait on apb_edges or cycle, because with such a wait
++every run of the bench took about a third more instructions in Verilator.
+ 
+ Reference package
+ -----------------
 diff --git a/tb/dpd_tb.sv b/tb/dpd_tb.sv
 index 2a8ab7f..858e7bc 100644
 --- a/tb/dpd_tb.sv
@@ -193,10 +299,24 @@ index 2a8ab7f..858e7bc 100644
      endcase
  
 diff --git a/tb/dpd_tb_runs.svh b/tb/dpd_tb_runs.svh
-index 4f272b1..20a8eee 100644
+index 4f272b1..76c9d98 100644
 --- a/tb/dpd_tb_runs.svh
 +++ b/tb/dpd_tb_runs.svh
-@@ -1426,6 +1426,526 @@
+@@ -547,6 +547,13 @@
+       expect_fifo_drained($sformatf("core reset %0d cycles into a read", delay));
+     end
+     expect_reset_values("after the sweeps");
++
++    // START placements from the reset state
++    step("START placements after the sweeps");
++    clear_calibration();
++    calibrate(12);
++    run_limit = $realtime + 8.0e6;
++    start_busy_placements();
+   endtask
+ 
+   task automatic run_reset_fb();
+@@ -1426,6 +1433,542 @@
      checked_adaptation(1, result, done);
    endtask
  
@@ -272,6 +392,8 @@ index 4f272b1..20a8eee 100644
 +  // BLOCK_COUNT is read BRACKET_EDGES apb_clk edges before and after the access. The spacing is
 +  // 54 core_clk cycles and 6 ps, and a later edge never executes earlier, so when both reads give
 +  // their expected counts the access between them executed in its target cycle.
++  // The start_busy tasks step through clock edges instead of using wait on apb_edges or cycle,
++  // because such a wait made every run of the bench a third slower in Verilator.
 +  task automatic bracketed_access(input longint target, input longint start_edge, input bit write,
 +                                  input logic [15:0] address, input logic [31:0] data,
 +                                  output logic [31:0] read_data, output bit placed);
@@ -279,18 +401,21 @@ index 4f272b1..20a8eee 100644
 +    bit          slave_error, completed;
 +
 +    placed = 1'b1;
-+    wait (apb_edges >= start_edge - BRACKET_EDGES - 1);
++    while (apb_edges < start_edge - BRACKET_EDGES - 1)
++      @(posedge apb_clk);
 +    apb_access(1'b0, REG_BLOCK_COUNT, 32'h0, count_first, slave_error, completed);
 +    if (!completed || slave_error || apb_start_edge != start_edge - BRACKET_EDGES
 +        || count_first != 32'(count_at(target - busy_bracket_cycles)))
 +      placed = 1'b0;
 +
-+    wait (apb_edges >= start_edge - 1);
++    while (apb_edges < start_edge - 1)
++      @(posedge apb_clk);
 +    apb_access(write, address, data, read_data, slave_error, completed);
 +    if (!completed || slave_error || apb_start_edge != start_edge)
 +      placed = 1'b0;
 +
-+    wait (apb_edges >= start_edge + BRACKET_EDGES - 1);
++    while (apb_edges < start_edge + BRACKET_EDGES - 1)
++      @(posedge apb_clk);
 +    apb_access(1'b0, REG_BLOCK_COUNT, 32'h0, count_last, slave_error, completed);
 +    if (!completed || slave_error || apb_start_edge != start_edge + BRACKET_EDGES
 +        || count_last != 32'(count_at(target + busy_bracket_cycles)))
@@ -339,10 +464,12 @@ index 4f272b1..20a8eee 100644
 +  endfunction
 +
 +  task automatic busy_trigger(input int ending, input longint at_cycle);
-+    wait (cycle >= at_cycle);
++    while (cycle < at_cycle - 1 && !finished)
++      @(negedge core_clk);
++    @(posedge core_clk);
++    #(trigger_delay());
 +    if (cycle != at_cycle)
 +      error($sformatf("%s meant for cycle %0d set off in cycle %0d", ending_name(ending), at_cycle, cycle));
-+    #(trigger_delay());
 +    if (ending == ENDING_FB_RESET)
 +      fb_reset(FB_RESET_MIN);
 +    else
@@ -663,7 +790,8 @@ index 4f272b1..20a8eee 100644
 +        error($sformatf("no %s was placed", placement_name(places[i], ending_name(ending))));
 +  endtask
 +
-+  task automatic run_start_busy();
++  // needs the state of a core reset: LOADED low, ADAPT_COUNT 0, EVENTS clear and the sequencer idle
++  task automatic start_busy_placements();
 +    cplx_t       gain;
 +    int          lag_offset, fraction;
 +    real         phase;
@@ -671,8 +799,10 @@ index 4f272b1..20a8eee 100644
 +                                 ENDING_FIFO_TIMEOUT, ENDING_LAG_EDGE};
 +    int          places [$];
 +
-+    run_limit = 8.0e6;
-+    start_bench();
++    busy_expected_count = 0;
++    busy_running = 1'b0;
++    busy_peak = -1;
++    busy_fraction = 0;
 +    busy_bracket_cycles = longint'($floor(real'(BRACKET_EDGES) * apb_period / core_period + 0.5));
 +
 +    // white traffic keeps one sharp peak in windows of 16 samples, and MU_SHIFT 31 leaves every
@@ -719,6 +849,12 @@ index 4f272b1..20a8eee 100644
 +    expect_events(32'h0, "after the placements");
 +    expect_reg(REG_ADAPT_COUNT, 32'(busy_expected_count), "adaptations counted");
 +    check_step_words(3, identity_set(), "step 3 after updates at MU_SHIFT 31");
++  endtask
++
++  task automatic run_start_busy();
++    run_limit = 8.0e6;
++    start_bench();
++    start_busy_placements();
 +  endtask
  
    int          closed_loop_power_step = '0;
