@@ -117,3 +117,23 @@ stands beside this table.
      - 0
      - 634,979 (81,064 cells)
      - Release 1.0
+   * - 2026-12-24
+     - ECO 1.1 on the final layout of 1.0
+     - GDS, views, whole sign-off
+     - +0.280 (func, ss)
+     - 0
+     - +0.030 (shift, ff)
+     - 16 nets routed alone, 0 router markers
+     - 0
+     - 634,997 (81,067 cells)
+     - ECO 1.1
+   * - 2026-12-24
+     - Release 1.1, clean clone brought to commit bb2ce7a
+     - both layouts, views, both whole sign-offs with --record, then --release of 1.1
+     - +0.280 (func, ss)
+     - 0
+     - +0.030 (shift, ff)
+     - as ECO 1.1
+     - 0
+     - 634,997 (81,067 cells)
+     - Release 1.1

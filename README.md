@@ -9,64 +9,92 @@ the amplifier feedback, aligns them, and adapts its weights by block LMS with
 indirect learning. Software controls it over APB3. The specification is
 doc/plan.rst and the ports and registers are in doc/interface.rst.
 
-![routed block](runs/2026-12-23-closing.png)
+![routed block](runs/2026-12-24-eco-1.1.png)
 
-The block is **signed off** and released as 1.0. `make signoff` from a clean
-clone of commit 6786b8f into an empty build folder, then `signoff run
-signoff/dpd.toml --release` on the same build, gives SIGNOFF PASS at level
-dpd in both modes at ss, tt and ff, and the project's clock report, port
-sheet, scan shift, utilization and netlist reset checks pass on the same
-layout (run record Release 1.0). That build reproduces the layout of the run
-record Closure, from which the figures below come. signoff/pending is empty.
-The RTL is frozen as of the commit "SRAM port 1 clock tied low" (runs/).
+The block is **signed off** and released as 1.1, a functional ECO on the
+routed layout of release 1.0. `make signoff` from a clean clone into an empty build folder builds release 1.0 and the ECO of 1.1 and gives SIGNOFF PASS for both configurations (signoff/dpd.toml and signoff/dpd_eco.toml) at level dpd in both modes at ss, tt and ff, and the project's clock report, port sheet, scan shift, utilization and netlist reset checks pass on both layouts (run record Release 1.1). signoff/pending is empty. The RTL of 1.0 is frozen as of
+the commit "SRAM port 1 clock tied low" (runs/); release 1.1 applies the
+patches in eco/ to copies of rtl/, tb/ and constraints/, so `make signoff`
+still rebuilds release 1.0 exactly, and signs off both.
+
+### What 1.1 changes against 1.0
+
+| Change | Where |
+|---|---|
+| Erratum of 1.0: a CTRL.START written in the last busy cycle (the UPDATE cycle that ends an adaptation, or the last cycle of an abort) started one more adaptation, against the interface description (Register map). 1.1 ignores it, as the description says. | eco/start_busy.rtl.patch |
+| A bench run that places START in each cycle around the end of an adaptation and in the last busy cycle of each abort; it fails on the 1.0 RTL with six errors and passes on 1.1 | eco/start_busy.tb.patch |
+| The ECO on the routed layout of 1.0: four gates added, one retired, 17 nets rerouted, no cell of 1.0 moved; cells, pins, clock trees, met5 and the supply grid held by sign-off's frozen check | flow/eco_*.tcl, run record ECO 1.1 |
+| dac_clk_o's duty cycle: the clock mux (a data mux2_8 that fell 0.30 ns slower than it rose) is a mux2_4 on the same site; high and low time at the pin at ss went from 5.988 / 5.077 ns to 5.868 / 5.211 ns | flow/eco_dac_clock.tcl |
+| The falling edge of dac_clk_o is held by a 5.0 ns minimum high and low time at the pin in place of an output bound with no basis in the DAC port's requirements | eco/dac_clock.sdc.patch |
+| Timing models of the shift mode, every model compared with flat timing (largest difference 12.0 ps), the chip SDC read back at ss and ff, the timing sheet with dac_clk_o's high and low time | handoff/1.1/, doc/integration.rst |
+| `make signoff` ends with an error that names a failed own check unless its key stands in signoff/pending | Makefile |
 
 ## Targets and results
 
-Figures come from the run records Closure (commit 0393eba) and Release 1.0
-(commit 6786b8f), which agree, unless the row names a bench run. Figures marked est. rest on the SRAMs' typical-only timing
+Figures of release 1.1 come from the run record Release 1.1: `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone brought to commit bb2ce7a, whose
+sign-off of 1.1 judged that commit (run records ECO 1.1 and Release 1.1).
+Release 1.0's figures are those of the run records Closure and Release 1.0
+where they differ. Figures marked est. rest on the SRAMs' typical-only timing
 view, derated by 10% at ss and ff, or on the 5 mW taken for each SRAM.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.1 | Run |
 |---|---|---|---|
 | modem-to-DAC latency | at most 11 cycles | 10 | bench, test=transmit |
 | transmit throughput | 1 sample per cycle | 1.0 | bench, test=workload |
 | LMS pass | at most 10 cycles per sample | 5.02 | bench, test=workload |
-| coverage | 90% of lines and branches | 99.2%, 99.2% | Closure |
-| mutants | caught | 100% of all, 90% of control | Closure |
-| size | about 40,000 cells, NUM_TERMS 4 to 6 | 44,297 cells with NUM_TERMS = 4 | Closure |
-| SRAM area | 2,467,000 µm² | 2,467,020 µm² | Closure |
-| die area | 6,469,000 to 6,470,000 µm² | 3,109.14 x 2,080.80 µm, 6,469,498.5 µm² | Closure |
-| setup, both modes, ss/tt/ff | no negative slack | +0.280 ns (func, ss); SRAM read paths, LMS pass, Farrow stage and SRAM write setup est. | Closure |
-| hold, both modes, ss/tt/ff | no negative slack | +0.028 ns (shift, ff); SRAM paths est. | Closure |
-| routing | no router marker, signals on met1 to met4 | 0 markers | Closure |
-| antenna | no violation | 0 | Closure |
-| slew and capacitance | Liberty and SDC limits | 0 misses | Closure |
-| clock-pin slew at tt | at most 150 ps | 114 ps | Closure |
-| core_clk tree at ss | insertion at most 3.5 ns, skew at most 0.7 ns | 3.213 ns, 0.222 ns | Closure, clock report |
-| fb_clk_i tree at ss | insertion at most 3.0 ns, skew at most 0.5 ns | 1.773 ns, 0.154 ns | Closure, clock report |
-| DAC lanes at the pins | 0.65 (ff) to 3.56 ns (ss) after dac_clk_o, spread at most 1.0 ns | 0.887 to 3.298 ns, spread 0.144 ns | Closure, port sheet |
-| feedback lanes | pin-to-flop within 0.6 ns of fb_clk_i insertion | within 0.224 ns | Closure, port sheet |
-| scan chains | every chain shifts a pattern through | 8 of 8 | Closure, scan shift |
-| outputs after reset | no unknown control output | none, RTL and final netlist | Closure, reset check |
-| power (workload, tt) | | 145.5 mW (est.) | Closure |
-| static IR drop | 3% per rail | 0.27% (est.) | Closure |
-| DRC | clean | clean | Closure |
-| LVS | clean | clean (SRAMs as black boxes) | Closure |
+| CTRL.START while BUSY is 1 | ignored (Register map) | ignored in every placement; 1.0 started one more adaptation in the last busy cycle | bench, test=reset_core and test=start_busy |
+| coverage | 90% of lines and branches | 99.2%, 99.2% | Release 1.1 |
+| mutants | caught | 100% of all, 90% of control | Release 1.1 |
+| size | about 40,000 cells, NUM_TERMS 4 to 6 | 44,449 cells from the patched RTL (1.0: 44,297), NUM_TERMS = 4 | Release 1.1 |
+| SRAM area | 2,467,000 µm² | 2,467,020 µm² | Release 1.1 |
+| die area | 6,469,000 to 6,470,000 µm² | 3,109.14 x 2,080.80 µm, 6,469,498.5 µm² | Release 1.1 |
+| ECO against 1.0 | goals set from the edits | 4 cells added, 1 removed, 1 resized, 0 moved, 17 nets rerouted; frozen passes | Release 1.1 |
+| setup, both modes, ss/tt/ff | no negative slack | +0.280 ns (func, ss); SRAM read paths, LMS pass, Farrow stage and SRAM write setup est. | Release 1.1 |
+| hold, both modes, ss/tt/ff | no negative slack | +0.030 ns (shift, ff; 1.0: +0.028); SRAM paths est. | Release 1.1 |
+| routing | no router marker, signals on met1 to met4 | 0 markers | Release 1.1 |
+| antenna | no violation | 0 | Release 1.1 |
+| slew and capacitance | Liberty and SDC limits | 0 misses | Release 1.1 |
+| clock-pin slew at tt | at most 150 ps | 114 ps | Release 1.1 |
+| core_clk tree at ss | insertion at most 3.5 ns, skew at most 0.7 ns | 3.310 ns (1.0: 3.213), 0.222 ns | Release 1.1, clock report |
+| fb_clk_i tree at ss | insertion at most 3.0 ns, skew at most 0.5 ns | 1.773 ns, 0.154 ns | Release 1.1, clock report |
+| DAC lanes at the pins | 0.65 (ff) to 3.56 ns (ss) after dac_clk_o, spread at most 1.0 ns | 0.887 to 3.298 ns, spread 0.144 ns | Release 1.1, port sheet |
+| dac_clk_o at its pin | high and low at least 5.0 ns (the block's own bound); rising edge at most 3.5 ns after core_clk | 5.868 / 5.211 ns (ss), 5.668 / 5.432 ns (ff); rising edge 3.497 ns (ss, the router's timing) | Release 1.1, port sheet |
+| feedback lanes | pin-to-flop within 0.6 ns of fb_clk_i insertion | within 0.224 ns | Release 1.1, port sheet |
+| scan chains | every chain shifts a pattern through | 8 of 8 | Release 1.1, scan shift |
+| outputs after reset | no unknown control output | none, RTL and final netlist | Release 1.1, reset check |
+| timing models | within 20 ps of flat timing | 12.0 ps at most (shift, ss) | ECO 1.1, model check |
+| power (workload, tt) | | 145.5 mW (est.) | Release 1.1 |
+| static IR drop | 3% per rail | 0.27% (est.) | Release 1.1 |
+| DRC | clean | clean | Release 1.1 |
+| LVS | clean | clean (SRAMs as black boxes) | Release 1.1 |
 
 ## Closed and open
 
 Closed: the specification and the review table (doc/design_review.rst), a
-bit-exact reference model (model/), the RTL at full size and frozen, a
-self-checking testbench of twelve runs, coverage and mutants above their
+bit-exact reference model (model/), the RTL at full size and frozen for 1.0,
+a self-checking testbench of twelve runs, coverage and mutants above their
 bars, constraints for both modes, the flow from synthesis to GDS with scan,
 clock trees, port lanes, routing, an ECO in each mode, equivalence, gate
-simulation, power, IR drop, DRC and LVS, and the hand-off views (handoff/,
-doc/timing_sheet.rst, doc/integration.rst).
+simulation, power, IR drop, DRC and LVS, the hand-off views of both releases
+(handoff/, handoff/1.1/, doc/integration.rst), and the functional ECO of
+release 1.1 with its own sign-off configuration (signoff/dpd_eco.toml).
 
-Open: shift-mode hold of dac_clk_o has the smallest margin (+0.028 ns at ff).
-The router times dac_clk_o's falling edge 0.378 ns over the 3.5 ns bound that
-the functional constraints set, which sign-off does not time (run record
-Closure, Open and unchecked).
+Open, with the reason for each (run record ECO 1.1, Open and unchecked):
+
+- dac_clk_o's rising edge meets its 3.5 ns bound by 3 ps at ss in the
+  router's timing, after the smaller clock mux added 0.1 ns to the core_clk
+  tree; sign-off's timer finds no path to a clock port and does not time it.
+- The DAC branch still parts dac_clk_o's edges by about 0.18 ns at ss; its pad
+  cannot grow in place and another stage would break the rising-edge bound.
+- The 5.0 ns minimum high and low time of dac_clk_o is the block's own figure,
+  since the specification gives none for the DAC's clock input.
+- The SRAM path figures, power and IR drop are estimates, because the SRAMs'
+  timing view is typical only.
+- Clock nets keep the LEF's spacing, not their non-default rule's.
+- Neither release has spare cells for a metal-only change.
+- Sign-off's rtl check rests some compare points on random cycles, and two
+  control mutants with no effect at the ports survive (tb/README.rst).
 
 ## Use
 
@@ -77,12 +105,13 @@ with the packages in model/requirements.txt runs the model.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks of every landing: model tests, the reference checker against the model's vectors, the four-state reset check and its bad case, sign-off's lock, design, bench, coverage and mutants checks, and the flow through placement with its checks, equivalence and the early sign-off |
+| `make test` | the checks of every landing: model tests, the reference checker against the model's vectors, the four-state reset check and its bad case, sign-off's lock, design, bench, coverage and mutants checks, the same on the patched RTL and bench of 1.1 (without mutants), the start-request run on the 1.0 RTL, which must fail, and the flow through placement with its checks, equivalence and the early sign-off |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement into build/dpd/ |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make picture` | a layout picture of the placed design |
-| `make signoff` | every stage to the GDS and views, the project's clock report, port sheet, scan shift, utilization and netlist reset check, then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
-| `make handoff` | builds the hand-off views (GDS, netlists, LEF, Liberty, SPEF, chip SDC, timing sheet) into build/dpd/handoff/ and renews the committed copies in handoff/ and doc/timing_sheet.rst |
+| `make eco` | the ECO of release 1.1 on the final layout of 1.0, into build/eco/ |
+| `make picture` | a layout picture of a DEF (`PICTURE_DEF`, `PICTURE_AREA` for a window) |
+| `make signoff` | both layouts to the GDS and views, then for each the project's clock report, port sheet, scan shift, utilization and netlist reset check and the whole sign-off (signoff/dpd.toml, signoff/dpd_eco.toml); a failed own check fails it at the end unless its key (`1.0:port-sheet`, say) stands in signoff/pending (`SIGNOFF_FLAGS=--record` or `--release` are passed on; `signoff-run-bad` shows a failed check failing it) |
+| `make handoff` | builds the views of release 1.1 (GDS, netlists, LEF, Liberty of both modes, SPEF, chip SDC, timing sheet) into build/eco/handoff/, runs the model check and renews handoff/1.1/; `make handoff-1.0` renews handoff/ and doc/timing_sheet.rst |
 | `make model-check` | holds the func and shift timing models at ss and ff against flat timing of the netlist under the chip SDC of each mode (`model-check-bad` is its bad case) |
 | `make feed-points` | writes the IR check's supply feed points from the placed design into signoff/dpd.toml |
 
