@@ -48,7 +48,20 @@ Sign-off with --record
 Release sign-off of the ECO configuration
 -----------------------------------------
 
-RELEASE_LINES
+.. code-block:: text
+
+   signoff run signoff/dpd_eco.toml --release (58 minutes, DRC 57 of them)
+   PASS  lock, rebuilt, design, size, structure, bench, coverage, crossings,
+         equiv, antenna, grid, placement, macros, gatesim, parasitics,
+         electrical, slack, corners, mutants, frozen, constrained, clocks,
+         exceptions, sdc, power, routing, ir, rtl, lvs, drc, goals, record
+   N/A   levels, faults
+   SIGNOFF PASS dpd_eco: 32 passed; not applicable: levels, faults
+   figures: setup_slack_ns=0.28044 hold_slack_ns=0.030464 power_mw=145.48
+            synth_cells=44449 wire_length_um=6.5029e+06
+
+The record check compared the run's figures with the rows that the run with
+--record had written (commit e546881), and all 20 agreed.
 
 The project's checks
 --------------------
