@@ -23,6 +23,8 @@ help:
 	@echo "make handoff       hand-off views of release 1.1, renewing handoff/1.1 (handoff-1.0: handoff/ and doc/timing_sheet.rst)"
 	@echo "make model-check   timing models of both modes against flat timing of the final netlist"
 	@echo "make signoff       both layouts to GDS and views, the project's checks and both whole sign-offs"
+	@echo "make signoff-1.0   release 1.0 alone: layout, views, its own checks and its whole sign-off"
+	@echo "make signoff-1.1   release 1.1 alone: the ECO, its views, its own checks and its whole sign-off"
 
 # reference model
 model-test:
@@ -61,6 +63,12 @@ test:
 signoff: final views $(BUILD_DIR)/handoff/.made eco eco-handoff
 	$(MAKE) --no-print-directory signoff-run
 
+# each release alone, from its own layout
+signoff-1.0: final views $(BUILD_DIR)/handoff/.made
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.0
+signoff-1.1: eco eco-handoff
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.1
+
 OWN_CHECKS = clock-report port-sheet scan-shift utilization reset-x-netlist
 SIGNOFF_RUNS = 1.0 1.1
 
@@ -94,7 +102,7 @@ signoff-run-bad: $(FINAL_DEF)
 	grep -q '^SIGNOFF PARTIAL' $(BACKEND_DIR)/signoff_bad/result.txt
 	grep -q '^FAIL  own check 1.0:scan-shift$$' $(BACKEND_DIR)/signoff_bad/result.txt
 
-.PHONY: help model-test ref-check bench test signoff signoff-run signoff-run-bad
+.PHONY: help model-test ref-check bench test signoff signoff-1.0 signoff-1.1 signoff-run signoff-run-bad
 
 # layout picture of a stage, for runs/ and the README
 PICTURE_DEF ?= $(BUILD_DIR)/7_placed.def

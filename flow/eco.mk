@@ -66,6 +66,9 @@ $(ECO_DIR)/2_routed.def: $(ECO_DIR)/eco_route.def $(call sums,scripts/def_splice
 	python3 scripts/def_splice.py --into $(ECO_DIR)/1_patched.def --wires $< --nets $(ECO_DIR)/eco_nets.txt --out $@
 # The later steps on the ECO's layout take its DEF as given (make -o), so what they made from
 # an earlier layout goes whenever the layout is made again.
+# A make of the later steps on the ECO's layout sets BACKEND_DIR to it, where the rules of
+# release 1.0 name the same files, so these rules stand only outside that make.
+ifneq ($(abspath $(FINAL_DEF)),$(abspath $(ECO_FINAL).def))
 $(ECO_FINAL).def: $(ECO_DIR)/2_routed.def $(call sums,flow/eco_finish.tcl $(ECO_INPUTS))
 	rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/reports/handoff $(ECO_DIR)/final/$(DESIGN_TOP).lef \
 	    $(ECO_DIR)/final/*.lib $(ECO_DIR)/final/*.spef $(ECO_DIR)/final/$(DESIGN_TOP).pg.v
@@ -74,6 +77,7 @@ $(ECO_FINAL).def: $(ECO_DIR)/2_routed.def $(call sums,flow/eco_finish.tcl $(ECO_
 $(ECO_FINAL).gds: $(ECO_FINAL).def $(call sums,scripts/stream_gds.py)
 	$(call eco_logged,gds,$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_FINAL).def --tech $(GDS_TECH) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN_TOP) --out $@)
+endif
 
 # later steps on the ECO's layout, by the rules of release 1.0
 # the timing sheet of 1.1 gives the high and low time of dac_clk_o
