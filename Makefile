@@ -5,6 +5,7 @@ include flow/feed.mk
 include flow/backend.mk
 include tests/reset_x.mk
 include flow/eco.mk
+include sram/recheck.mk
 
 SIGNOFF_CONFIG = signoff/dpd.toml
 ECO_SIGNOFF_CONFIG = signoff/dpd_eco.toml
