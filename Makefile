@@ -5,9 +5,11 @@ include flow/feed.mk
 include flow/backend.mk
 include tests/reset_x.mk
 include flow/eco.mk
+include flow/rel12.mk
 
 SIGNOFF_CONFIG = signoff/dpd.toml
 ECO_SIGNOFF_CONFIG = signoff/dpd_eco.toml
+SRAM_VIEWS_CONFIG = signoff/sram_views.toml
 REF_BUILD = build/tb-ref
 
 help:
@@ -20,11 +22,12 @@ help:
 	@echo "make reset-x       four-state check that no control output is unknown after reset"
 	@echo "make flow-ci       synthesis and the flow through placement, with its checks"
 	@echo "make eco           the ECO of release 1.1 on the routed layout of release 1.0"
-	@echo "make handoff       hand-off views of release 1.1, renewing handoff/1.1 (handoff-1.0: handoff/ and doc/timing_sheet.rst)"
+	@echo "make handoff       hand-off views of release 1.2, renewing handoff/1.2 (handoff-1.1: handoff/1.1, handoff-1.0: handoff/)"
 	@echo "make model-check   timing models of both modes against flat timing of the final netlist"
-	@echo "make signoff       both layouts to GDS and views, the project's checks and both whole sign-offs"
+	@echo "make signoff       release 1.2: layout, views, its own checks and its whole sign-off, then the SRAM views' sign-off"
 	@echo "make signoff-1.0   release 1.0 alone: layout, views, its own checks and its whole sign-off"
 	@echo "make signoff-1.1   release 1.1 alone: the ECO, its views, its own checks and its whole sign-off"
+	@echo "make signoff-1.2   release 1.2 alone: the layout of 1.1, its views, its own checks and its whole sign-off"
 
 # reference model
 model-test:
@@ -56,35 +59,44 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every stage of release 1.0 and of the ECO of release 1.1 to the GDS and views, then for
-# each layout the project's own checks and the whole sign-off. A failed own check does not
-# stop the sign-off, but make ends with an error that names it, unless its key (RELEASE:CHECK)
-# stands in signoff/pending. SIGNOFF_FLAGS=--record or --release go to both sign-offs.
-signoff: final views $(BUILD_DIR)/handoff/.made eco eco-handoff
-	$(MAKE) --no-print-directory signoff-run
+# The newest release, 1.2, to its views, its own checks and its whole sign-off, then the
+# sign-off of the SRAM views that it reads. A failed own check does not stop the sign-off, but
+# make ends with an error that names it, unless its key (RELEASE:CHECK) stands in
+# signoff/pending. SIGNOFF_FLAGS=--record or --release go to every sign-off.
+signoff: rel12-handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.2 || status=1; \
+	signoff run $(SRAM_VIEWS_CONFIG) --out build/signoff/sram_views $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # each release alone, from its own layout
 signoff-1.0: final views $(BUILD_DIR)/handoff/.made
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.0
 signoff-1.1: eco eco-handoff
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.1
+signoff-1.2: rel12-handoff
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.2
 
 OWN_CHECKS = clock-report port-sheet scan-shift utilization reset-x-netlist
-SIGNOFF_RUNS = 1.0 1.1
+SIGNOFF_RUNS = 1.2
+
+# layout settings, configuration and output folder of each release
+RELEASE_LAYOUT_1.0 =
+RELEASE_LAYOUT_1.1 = $(ECO_LAYOUT)
+RELEASE_LAYOUT_1.2 = $(REL12_LAYOUT)
+RELEASE_CONFIG_1.0 = $(SIGNOFF_CONFIG) --out build/signoff/dpd
+RELEASE_CONFIG_1.1 = $(ECO_SIGNOFF_CONFIG) --out build/signoff/dpd_eco
+RELEASE_CONFIG_1.2 = $(REL12_SIGNOFF_CONFIG) --out build/signoff/dpd_12
 
 signoff-run:
 	@mkdir -p build/signoff; \
 	status=0; missed=""; \
-	for release in $(SIGNOFF_RUNS); do \
+	$(foreach release,$(SIGNOFF_RUNS), \
 	    for check in $(OWN_CHECKS); do \
-	        echo "own check $$check of release $$release"; \
-	        if [ $$release = 1.0 ]; then $(MAKE) --no-print-directory $$check || missed="$$missed $$release:$$check"; \
-	        else $(MAKE) --no-print-directory $(ECO_LAYOUT) $$check || missed="$$missed $$release:$$check"; fi; \
+	        echo "own check $$check of release $(release)"; \
+	        $(MAKE) --no-print-directory $(RELEASE_LAYOUT_$(release)) $$check || missed="$$missed $(release):$$check"; \
 	    done; \
-	    if [ $$release = 1.0 ]; then config=$(SIGNOFF_CONFIG); out=build/signoff/dpd; \
-	    else config=$(ECO_SIGNOFF_CONFIG); out=build/signoff/dpd_eco; fi; \
-	    signoff run $$config --out $$out $(SIGNOFF_FLAGS) $(SIGNOFF_ONLY) || status=1; \
-	done; \
+	    signoff run $(RELEASE_CONFIG_$(release)) $(SIGNOFF_FLAGS) $(SIGNOFF_ONLY) || status=1;) \
 	for key in $$missed; do \
 	    if grep -q "^$$key[[:space:]]" signoff/pending; then echo "own check $$key failed and stands in signoff/pending"; \
 	    else echo "FAIL  own check $$key"; status=1; fi; \
@@ -102,7 +114,7 @@ signoff-run-bad: $(FINAL_DEF)
 	grep -q '^SIGNOFF PARTIAL' $(BACKEND_DIR)/signoff_bad/result.txt
 	grep -q '^FAIL  own check 1.0:scan-shift$$' $(BACKEND_DIR)/signoff_bad/result.txt
 
-.PHONY: help model-test ref-check bench test signoff signoff-1.0 signoff-1.1 signoff-run signoff-run-bad
+.PHONY: help model-test ref-check bench test signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-run signoff-run-bad
 
 # layout picture of a stage, for runs/ and the README
 PICTURE_DEF ?= $(BUILD_DIR)/7_placed.def

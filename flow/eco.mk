@@ -97,12 +97,12 @@ ECO_HANDOFF = HANDOFF_BUILD=$(ECO_DIR)/handoff HANDOFF=handoff/1.1 TIMING_SHEET=
     VIEW_MODES="func shift"
 eco-handoff: $(ECO_FINAL).def $(ECO_FINAL).gds
 	$(MAKE) --no-print-directory $(ECO_LAYOUT) $(ECO_HANDOFF) $(ECO_DIR)/handoff/.made model-check
-handoff: eco-handoff
+handoff-1.1: eco-handoff
 	$(MAKE) --no-print-directory $(ECO_LAYOUT) $(ECO_HANDOFF) handoff-release
 handoff-1.0: $(BUILD_DIR)/handoff/.made
 	$(MAKE) --no-print-directory handoff-release
 
-.PHONY: eco-handoff handoff handoff-1.0
+.PHONY: eco-handoff handoff-1.1 handoff-1.0
 
 # The run of the start request on release 1.0's rtl with the patched bench must fail, and
 # name the START executed in the last busy cycle of each of the six endings.

@@ -4,6 +4,11 @@ HANDOFF_WORK = $(BACKEND_REPORTS)/handoff
 VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
 TIMING_SHEET = doc/timing_sheet.rst
 
+# SRAM Liberty that the views and the model check read at ss and ff; the typical view at both
+# unless a release names its own
+export SRAM_LIBS_SLOW = $(SRAM_LIBS)
+export SRAM_LIBS_FAST = $(SRAM_LIBS)
+
 # modes with timing models, func or func shift; the functional models keep names without the mode
 VIEW_MODES = func
 mode_models = $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(if $(filter func,$(1)),,$(1).)$(corner).lib)
@@ -21,13 +26,13 @@ $(FINAL)/$(DESIGN_TOP).%.lib: FLOW_THREADS = $(BACKEND_THREADS)
 handoff-bad: FLOW_THREADS = $(BACKEND_THREADS)
 
 # abstract, netlist with supplies, SPEF and Liberty, one session a corner
-$(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl $(BACKEND_INPUTS))
+$(FINAL)/$(DESIGN_TOP).lef: $(FINAL_DEF) $(call sums,flow/views.tcl $(BACKEND_INPUTS) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST))
 	$(call backend_logged,views_slow,VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(PLACE_ROUTE) flow/views.tcl)
 	$(call backend_logged,views_fast,VIEW_CORNER=fast VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(PLACE_ROUTE) flow/views.tcl)
 
 # models of the shift mode, on the SPEF of the functional sessions
 $(FINAL)/$(DESIGN_TOP).%.ss_100C_1v60.lib $(FINAL)/$(DESIGN_TOP).%.ff_n40C_1v95.lib: $(FINAL)/$(DESIGN_TOP).lef \
-        $(call sums,flow/views.tcl $(BACKEND_INPUTS) $(SHIFT_SDC))
+        $(call sums,flow/views.tcl $(BACKEND_INPUTS) $(SHIFT_SDC) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST))
 	$(call backend_logged,views_$*_slow,VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(SHIFT_SDC) $(PLACE_ROUTE) flow/views.tcl)
 	$(call backend_logged,views_$*_fast,VIEW_CORNER=fast VIEW_MODE=$* VIEW_SDC=$(SHIFT_SDC) $(PLACE_ROUTE) flow/views.tcl)
 

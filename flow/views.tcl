@@ -6,7 +6,7 @@ set mode $::env(VIEW_MODE)
 set final $build/final
 set top $::env(DESIGN_TOP)
 read_liberty [expr {$corner eq "fast" ? $::env(LIB_FAST) : $::env(LIB_SLOW)}]
-foreach sram $::env(SRAM_LIBS) {
+foreach sram [expr {$corner eq "fast" ? $::env(SRAM_LIBS_FAST) : $::env(SRAM_LIBS_SLOW)}] {
     read_liberty $sram
 }
 read_db $final/$top.odb

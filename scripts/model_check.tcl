@@ -5,7 +5,7 @@ set corner $::env(CHECK_CORNER)
 set work $::env(CHECK_WORK)
 set top $::env(DESIGN_TOP)
 read_liberty [expr {$corner eq "fast" ? $::env(LIB_FAST) : $::env(LIB_SLOW)}]
-foreach sram $::env(SRAM_LIBS) {
+foreach sram [expr {$corner eq "fast" ? $::env(SRAM_LIBS_FAST) : $::env(SRAM_LIBS_SLOW)}] {
     read_liberty $sram
 }
 
