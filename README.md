@@ -12,10 +12,15 @@ doc/plan.rst and the ports and registers are in doc/interface.rst.
 ![routed block](runs/2026-12-24-eco-1.1.png)
 
 The block is **signed off** and released as 1.1, a functional ECO on the
-routed layout of release 1.0. `make signoff` from a clean clone into an empty build folder builds release 1.0 and the ECO of 1.1 and gives SIGNOFF PASS for both configurations (signoff/dpd.toml and signoff/dpd_eco.toml) at level dpd in both modes at ss, tt and ff, and the project's clock report, port sheet, scan shift, utilization and netlist reset checks pass on both layouts (run record Release 1.1). signoff/pending is empty. The RTL of 1.0 is frozen as of
+routed layout of release 1.0. `make signoff-1.0` and `make signoff-1.1` build each release from a clean clone into an empty build folder and give SIGNOFF PASS for its configuration (signoff/dpd.toml, signoff/dpd_eco.toml) at level dpd in both modes at ss, tt and ff, with the project's clock report, port sheet, scan shift, utilization and netlist reset checks passing on its layout (run records Release 1.1 and SRAM views 1.2). signoff/pending is empty. The RTL of 1.0 is frozen as of
 the commit "SRAM port 1 clock tied low" (runs/); release 1.1 applies the
-patches in eco/ to copies of rtl/, tb/ and constraints/, so `make signoff`
-still rebuilds release 1.0 exactly, and signs off both.
+patches in eco/ to copies of rtl/, tb/ and constraints/, so release 1.0
+still rebuilds exactly. `make handoff-1.1` gives the released views.
+
+Release 1.2, the block signed off against SRAM timing views simulated at
+ss, tt and ff, is in progress and **not signed off**: see below. `make
+signoff` and `make handoff` now stand for 1.2, and stop at the first SRAM
+view that is missing.
 
 ### What 1.1 changes against 1.0
 
@@ -28,6 +33,24 @@ still rebuilds release 1.0 exactly, and signs off both.
 | The falling edge of dac_clk_o is held by a 5.0 ns minimum high and low time at the pin in place of an output bound with no basis in the DAC port's requirements | eco/dac_clock.sdc.patch |
 | Timing models of the shift mode, every model compared with flat timing (largest difference 12.0 ps), the chip SDC read back at ss and ff, the timing sheet with dac_clk_o's high and low time | handoff/1.1/, doc/integration.rst |
 | `make signoff` ends with an error that names a failed own check unless its key stands in signoff/pending | Makefile |
+
+### Release 1.2, in progress
+
+Every SRAM path of 1.1 is timed against the kit's typical view (TT, 1.8 V,
+25 C) derated by 10%. Release 1.2 replaces that view by Liberty simulated in
+ngspice at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. What is in place:
+
+| Part | Where | State |
+|---|---|---|
+| Locked limits of the SRAM views (kind models, three corners) | signoff/sram_views.limits.toml | in place |
+| Reduced SRAM netlist: the accessed rows whole, other bit cells as lumped loads | sram/reduce.py, `make sram-reduced` | written; its error is not measured yet |
+| Reduction check against the kit's full netlist at ss (clk0 to dout0 within 2%, addr0 setup within 10 ps) | sram/reduction_check.py, sram/reduction.mk | written; no figure yet (the reduced side's first runs returned no read data) |
+| Sign-off configuration of the views | signoff/sram_views.toml, `make sram-verilog` | written; not run whole, because no view exists |
+| Characterization and Liberty writer | | not written |
+| Release 1.2 constraints (the SRAMs' 10% derate dropped, 5% OCV kept) and configuration | eco/1.2/, flow/rel12.mk, signoff/dpd_12.toml | written; not run, because no view exists |
+
+The SRAM paths of 1.0 and 1.1 therefore stay estimates. The run record SRAM
+views 1.2 gives what was measured and why the views are not there yet.
 
 ## Targets and results
 
@@ -90,7 +113,14 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
 - The 5.0 ns minimum high and low time of dac_clk_o is the block's own figure,
   since the specification gives none for the DAC's clock input.
 - The SRAM path figures, power and IR drop are estimates, because the SRAMs'
-  timing view is typical only.
+  timing view is typical only. Release 1.2, which replaces it by simulated
+  views, is not done: no view is characterized, the reduced netlist's error
+  is not measured, and neither signoff/sram_views.toml nor signoff/dpd_12.toml
+  has run (run record SRAM views 1.2).
+- A whole sign-off of release 1.0 from a clean build ended in SIGNOFF FAIL on
+  its mutants check alone, whose bench did not start ("Text file busy" from
+  the sign-off command's own script); run again on the same build, see the
+  run record SRAM views 1.2.
 - Clock nets keep the LEF's spacing, not their non-default rule's.
 - Neither release has spare cells for a metal-only change.
 - Sign-off's rtl check rests some compare points on random cycles, and two
