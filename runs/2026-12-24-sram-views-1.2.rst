@@ -34,8 +34,14 @@ operating system refused to run while the file was still open for writing. No
 mutant was judged. Every other check of 1.0 passed, and the mutants check of
 1.1, which runs the same bench, passed in the next run. `make signoff-1.0` was
 started again on the same build; its mutants check then passed (2 of 2 items,
-854 s). The end of that run is given in the README's open list until it is
-recorded here.
+854 s), and the run ended in SIGNOFF PASS.
+
+.. code-block:: text
+
+   make signoff-1.0 (second run, same build)
+   PASS  mutants      2 of 2 items passed, 854 s
+   PASS  drc          3 of 3 items passed, 4220 s
+   SIGNOFF PASS dpd: 31 passed; not applicable: frozen, levels, faults
 
 The 1.1 run measured setup +0.429 ns (func, ss; an LMS product register),
 hold +0.121 ns (ff) and an SRAM minimum-period slack of 9.155 ns, all against

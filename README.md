@@ -117,10 +117,10 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
   views, is not done: no view is characterized, the reduced netlist's error
   is not measured, and neither signoff/sram_views.toml nor signoff/dpd_12.toml
   has run (run record SRAM views 1.2).
-- A whole sign-off of release 1.0 from a clean build ended in SIGNOFF FAIL on
-  its mutants check alone, whose bench did not start ("Text file busy" from
-  the sign-off command's own script); run again on the same build, see the
-  run record SRAM views 1.2.
+- A whole sign-off of release 1.0 from a clean build first ended in SIGNOFF
+  FAIL on its mutants check alone, whose bench did not start ("Text file
+  busy" from the sign-off command's own script). Run again on the same build
+  it gave SIGNOFF PASS (run record SRAM views 1.2).
 - Clock nets keep the LEF's spacing, not their non-default rule's.
 - Neither release has spare cells for a metal-only change.
 - Sign-off's rtl check rests some compare points on random cycles, and two
