@@ -25,7 +25,7 @@ help:
 	@echo "make eco           the ECO of release 1.1 on the routed layout of release 1.0"
 	@echo "make handoff       hand-off views of release 1.2, renewing handoff/1.2 (handoff-1.1: handoff/1.1, handoff-1.0: handoff/)"
 	@echo "make model-check   timing models of both modes against flat timing of the final netlist"
-	@echo "make sram-paths    worst slack of each class of SRAM path, typical view and 1.1 against corner views and 1.2"
+	@echo "make sram-paths    worst slack of each class of SRAM path, typical view and 1.1 against corner views and 1.2 (sram-paths-bad: a slow read must miss)"
 	@echo "make signoff       release 1.2: layout, views, its own checks and its whole sign-off, then the SRAM views' sign-off"
 	@echo "make signoff-1.0   release 1.0 alone: layout, views, its own checks and its whole sign-off"
 	@echo "make signoff-1.1   release 1.1 alone: the ECO, its views, its own checks and its whole sign-off"

@@ -35,6 +35,8 @@ $(REL12_FINAL).def: $(ECO_FINAL).def $(ECO_FINAL).gds
 endif
 
 # a missing view stops the steps that read it
+REL12_SRAM_LIBS = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(call sram_corner_libs,$(corner)))
+$(call sums,$(REL12_SRAM_LIBS)): $(SUMS)/%.sum: %
 $(SRAM_CORNER_VIEWS)/%.lib:
 	@echo "FAIL  $@: no SRAM view at this corner"; exit 1
 

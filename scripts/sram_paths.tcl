@@ -26,8 +26,9 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $spef
 
-# A report with -through or -from before the first unfiltered update of the timing graph had not
-# ended after an hour on this layout, so the whole graph is timed first. The reports then take a second.
+# A report with -through or -from before the first unfiltered update of the timing graph had
+# not ended after an hour on this layout, so the whole graph is timed first. The reports then
+# take a second.
 worst_slack -max
 worst_slack -min
 
