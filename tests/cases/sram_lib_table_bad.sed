@@ -1,0 +1,1 @@
+/cell_rise (read_table)/,/}/ s/values ("\([^"]*\)"/values ("\1, 0.5"/
