@@ -85,9 +85,19 @@ class Bench:
         return values
 
     def initial(self):
-        """Row 0 holds PATTERN and the last row its complement in every column."""
+        """Row 0 holds PATTERN and the last row its complement in every column.
+
+        The bench starts from these levels alone (uic), and the word line drivers pass a
+        pulse to every row before their inputs settle. Bit lines start precharged and word
+        lines low, so that the pulse reads the kept rows instead of writing them."""
         levels = {}
         columns = BITS * self.info["mux"]
+        for column in range(columns):
+            for line in ("bl_0", "br_0", "bl_1", "br_1"):
+                levels[f"xsram.xbank0.{line}_{column}"] = self.vdd
+        for row in range(self.info["rows"]):
+            levels[f"xsram.xbank0.wl_0_{row}"] = 0.0
+            levels[f"xsram.xbank0.wl_1_{row}"] = 0.0
         for row, value in ((0, PATTERN), (self.info["rows"] - 1, ~PATTERN)):
             for column in range(columns):
                 bit = word(value, column // self.info["mux"])

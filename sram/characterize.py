@@ -20,17 +20,18 @@ from spice import BITS, CORNERS, MACROS
 
 # Pin ranges of the signed-off release 1.1 layout, read by sram/pin_ranges.tcl from the
 # sign-off output of its last run (dpd_eco_release: layout/final.v, parasitics/<corner>.spef)
-# under the functional constraints, nine macros, slews 10-90% in ns, loads in pF:
-#   corner        clk0 slew      addr0         din0          csb0          web0          dout0 load
-#   ss_100C_1v60  0.145-0.147    0.211-0.451   0.200-0.478   0.367-0.374   0.238-0.396   see RANGES
-#   tt_025C_1v80  0.086-0.088    0.119-0.266   0.102-0.279   0.218-0.219   0.129-0.224
-#   ff_n40C_1v95  0.064-0.068    0.084-0.188   0.069-0.197   0.161-0.165   0.101-0.161
-# The grids below span these with points on either side and between.
-CLOCK_SLEWS = [0.04, 0.10, 0.16, 0.30]
-DOUT_LOADS = [0.005, 0.02, 0.05, 0.12]
+# under constraints/func.sdc with propagated clocks. Slews 10-90% in ns over the nine macros,
+# loads in pF of the dout0 nets that drive something.
+#   corner        clk0         addr0        din0         csb0         web0         dout0 load
+#   ss_100C_1v60  0.104-0.165  0.181-0.525  0.152-0.608  0.205-0.454  0.236-0.485  0.0025-0.0232
+#   tt_025C_1v80  0.064-0.099  0.094-0.312  0.090-0.345  0.108-0.272  0.128-0.282  0.0025-0.0230
+#   ff_n40C_1v95  0.047-0.074  0.067-0.218  0.062-0.240  0.072-0.189  0.090-0.197  0.0024-0.0228
+# The read grid spans these with a point outside each end and points between.
+CLOCK_SLEWS = [0.03, 0.08, 0.13, 0.20]
+DOUT_LOADS = [0.002, 0.006, 0.012, 0.025]
 INPUT_SLEW = {"ss_100C_1v60": 0.35, "tt_025C_1v80": 0.20, "ff_n40C_1v95": 0.14}
 BENCH_PERIOD = {"ss_100C_1v60": 7.0, "tt_025C_1v80": 5.0, "ff_n40C_1v95": 4.0}
-BENCH_CLOCK_SLEW = {"ss_100C_1v60": 0.146, "tt_025C_1v80": 0.087, "ff_n40C_1v95": 0.066}
+BENCH_CLOCK_SLEW = {"ss_100C_1v60": 0.13, "tt_025C_1v80": 0.08, "ff_n40C_1v95": 0.06}
 PERIOD = 11.111
 MARGIN = 0.010
 RESOLUTION = 0.010
@@ -93,13 +94,15 @@ def read_grid(setup, pool):
     """dout0 rises after the falling clock edge where a read gives 1, and every bit that
     holds 1 falls back to 0 after the next rising edge, when the sense amplifiers are
     released and the bit lines precharge. Both are measured in one bench per clock slew:
-    read row 0, read the last row, then start a third read."""
+    read row 0 twice, read the last row, then start a fourth read."""
     loads = {f"dout0[{bit}]": DOUT_LOADS[bit % len(DOUT_LOADS)] * 1e-12 for bit in range(BITS)}
     complement = ~PATTERN & 0xFFFFFFFF
 
     def one(slew):
         bench = Bench(setup.macro, setup.corner, PERIOD, slew, INPUT_SLEW[setup.corner])
-        first, second, third = bench.cycle(), bench.cycle(), bench.cycle()
+        # the first read after the start settles the periphery and is not measured
+        settle, first, second, third = bench.cycle(), bench.cycle(), bench.cycle(), bench.cycle()
+        bench.operation(settle, address=0)
         bench.operation(first, address=0)
         bench.operation(second, address=bench.top_address)
         bench.operation(third, address=0)

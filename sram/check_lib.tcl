@@ -2,35 +2,41 @@ set file $::env(LIB_FILE)
 set macro $::env(LIB_MACRO)
 set corner $::env(LIB_CORNER)
 
-set library [read_liberty $file]
-if {[get_name $library] ne "${macro}_${corner}"} {
-    puts "FAIL  $file: library [get_name $library], expected ${macro}_${corner}"
-    exit 1
-}
+read_liberty $file
 set cell [get_lib_cells -quiet ${macro}_${corner}/$macro]
 if {$cell eq ""} {
-    puts "FAIL  $file: no cell $macro"
+    puts "FAIL  $file: no cell ${macro}_${corner}/$macro"
     exit 1
 }
 
-# every port 0 arc that the view must hold
-set missing {}
-foreach {from to role} {
-    clk0 dout0[0] "falling_edge"
-    clk0 din0[0] "setup"
-    clk0 din0[0] "hold"
-    clk0 addr0[0] "setup"
-    clk0 wmask0[0] "setup"
-    clk0 csb0 "hold"
-    clk0 web0 "setup"
-} {
-    set arcs [get_timing_edges -from [get_lib_pins ${macro}_${corner}/$macro/$from] -to [get_lib_pins ${macro}_${corner}/$macro/$to]]
-    if {[llength $arcs] == 0} {
-        lappend missing "$from->$to"
+# arcs per kind, with bus bits counted
+set count [dict create]
+foreach arcs [$cell timing_arc_sets] {
+    regsub {\[\d+\]} [[$arcs to] name] {} to
+    dict incr count "[[$arcs from] name] $to [$arcs role]"
+}
+
+set words [expr {[string match *2kbyte* $macro] ? 9 : 8}]
+set expected [dict create "clk0 dout0 Reg Clk to Q" 64 "clk0 clk0 period" 1 "clk0 clk0 width" 1]
+foreach {pin bits} [list csb0 1 web0 1 addr0 $words din0 32 wmask0 4] {
+    dict set expected "clk0 $pin setup" $bits
+    dict set expected "clk0 $pin hold" $bits
+}
+set status 0
+dict for {arc bits} $expected {
+    set found [expr {[dict exists $count $arc] ? [dict get $count $arc] : 0}]
+    if {$found != $bits} {
+        puts "FAIL  $file: $found arcs $arc, expected $bits"
+        set status 1
     }
 }
-if {[llength $missing]} {
-    puts "FAIL  $file: no arcs $missing"
+dict for {arc found} $count {
+    if {![dict exists $expected $arc]} {
+        puts "FAIL  $file: unexpected arcs $arc"
+        set status 1
+    }
+}
+if {$status} {
     exit 1
 }
-puts "PASS  $file"
+puts "PASS  $file: [llength [$cell timing_arc_sets]] arc sets"

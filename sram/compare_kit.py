@@ -11,35 +11,83 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty import kit_view
 
 
+TOKEN = re.compile(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+')
+
+
+def parse(text):
+    """Liberty text as nested groups: (kind, name, attributes, children)."""
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    tokens = TOKEN.findall(text)
+    position = 0
+
+    def group(kind, name):
+        nonlocal position
+        attributes, children = {}, []
+        while position < len(tokens):
+            token = tokens[position]
+            if token == "}":
+                position += 1
+                return (kind, name, attributes, children)
+            head = token
+            position += 1
+            if tokens[position] == ":":
+                value = tokens[position + 1].strip('"')
+                attributes[head] = value
+                position += 2
+                if tokens[position] == ";":
+                    position += 1
+            elif tokens[position] == "(":
+                args = []
+                position += 1
+                while tokens[position] != ")":
+                    if tokens[position] != ",":
+                        args.append(tokens[position].strip('"'))
+                    position += 1
+                position += 1
+                if tokens[position] == "{":
+                    position += 1
+                    children.append(group(head, ",".join(args)))
+                else:
+                    attributes[head] = args
+                    if tokens[position] == ";":
+                        position += 1
+        return (kind, name, attributes, children)
+
+    return group("root", "")
+
+
+def numbers(args):
+    return [float(v) for arg in args for v in arg.split(",") if v.strip()]
+
+
 def groups(text):
-    """(pin, timing_type, table) -> list of numbers, and pin -> capacitance."""
+    """(pin, timing_type, table) -> numbers, pin -> capacitance, and the cell's leakage."""
+    root = parse(text)
+    library = root[3][0]
+    cell = next(child for child in library[3] if child[0] == "cell")
     tables, caps = {}, {}
-    pin = None
-    kind = None
-    for line in text.splitlines():
-        stripped = line.strip()
-        match = re.match(r"(?:bus|pin)\s*\(\s*([\w\[\]:]+)\s*\)", stripped)
-        if match:
-            name = match.group(1)
+
+    def visit(node, pin):
+        kind, name, attributes, children = node
+        if kind in ("pin", "bus"):
             pin = name.split("[")[0]
-            continue
-        match = re.match(r"capacitance\s*:\s*([\d.eE-]+)", stripped)
-        if match and pin and pin not in caps:
-            caps[pin] = float(match.group(1))
-        match = re.match(r'timing_type\s*:\s*"?(\w+)"?', stripped)
-        if match:
-            kind = match.group(1)
-        match = re.match(r"(\w+)\s*\(\s*[\w]+\s*\)\s*\{", stripped)
-        if match and kind:
-            current = (pin, kind, match.group(1))
-        match = re.match(r"values\s*\((.*)", stripped)
-        if match and kind:
-            numbers = [float(v) for v in re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", match.group(1))]
-            tables.setdefault(current, []).extend(numbers)
-        elif kind and tables.get(current) is not None and stripped.startswith('"'):
-            tables[current].extend(float(v) for v in re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", stripped))
-    leakage = re.search(r"cell_leakage_power\s*:\s*([\d.eE-]+)", text)
-    return tables, caps, float(leakage.group(1)) if leakage else None
+            if "capacitance" in attributes and pin not in caps:
+                caps[pin] = float(attributes["capacitance"])
+        if kind == "timing":
+            role = attributes.get("timing_type", "combinational")
+            for table in children:
+                if "values" in table[2]:
+                    tables[(pin, role, table[0])] = numbers(table[2]["values"])
+        for child in children:
+            visit(child, pin)
+
+    visit(cell, None)
+    leakage = cell[2].get("cell_leakage_power")
+    return tables, caps, float(leakage) if leakage else None
+
+
+def show(value):
+    return f"{value:9.4g}" if value is not None else f"{'-':>9}"
 
 
 def middle(values):
@@ -63,15 +111,13 @@ def main():
                 continue
             value, kit = middle(ours.get(key, [])), middle(kits.get(key, []))
             ratio = f"{value / kit:7.2f}" if value is not None and kit else "      -"
-            print(f"{pin:8} {kind:16} {table:16} {value if value is not None else '-':>9} "
-                  f"{kit if kit is not None else '-':>9} {ratio}")
+            print(f"{pin:8} {kind:16} {table:16} {show(value)} {show(kit)} {ratio}")
         for pin in sorted(set(our_caps) | set(kit_caps)):
             value, kit = our_caps.get(pin), kit_caps.get(pin)
             ratio = f"{value / kit:7.2f}" if value is not None and kit else "      -"
-            print(f"{pin:8} {'capacitance':16} {'pF':16} {value if value is not None else '-':>9} "
-                  f"{kit if kit is not None else '-':>9} {ratio}")
+            print(f"{pin:8} {'capacitance':16} {'pF':16} {show(value)} {show(kit)} {ratio}")
         ratio = f"{our_leak / kit_leak:7.2f}" if our_leak and kit_leak else "      -"
-        print(f"{'cell':8} {'leakage':16} {'mW':16} {our_leak:>9} {kit_leak:>9} {ratio}")
+        print(f"{'cell':8} {'leakage':16} {'mW':16} {show(our_leak)} {show(kit_leak)} {ratio}")
         print("values are the middle entry of each table")
         print()
 

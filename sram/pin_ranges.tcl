@@ -40,7 +40,9 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
             puts $stream "$name\t$macro\t$port\t\t\t0.0"
             continue
         }
-        with_output_to_variable text { report_net -digits 5 [get_full_name $net] }
+        report_net -digits 5 [get_full_name $net] > $out.net
+        set text [read [set handle [open $out.net]]]
+        close $handle
         if {![regexp {Total capacitance:\s+(?:[0-9.e]+-)?([0-9.e]+)} $text -> total]} {
             puts stderr "no capacitance read for [get_full_name $net]: $text"
             exit 1
@@ -49,3 +51,4 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
     }
 }
 close $stream
+file delete $out.net

@@ -23,8 +23,10 @@ sram-char:
 	    --out sram/results/$(SRAM_MACRO)_$(SRAM_CORNER).json --jobs $(SRAM_JOBS)
 	python3 sram/liberty.py sram/results/$(SRAM_MACRO)_$(SRAM_CORNER).json --out sram/lib/$(SRAM_MACRO)_$(SRAM_CORNER).lib
 
-# each view parses in the timer and in synthesis, holds its port 0 arcs and equals the committed one
-sram_check = LIB_FILE=$(1) LIB_MACRO=$(2) LIB_CORNER=$(3) sta -no_splash -exit sram/check_lib.tcl \
+# each view parses in the timer without a warning and in synthesis, and holds its port 0 arcs
+sram_check = mkdir -p $(SRAM_BUILD)/check && log=$(SRAM_BUILD)/check/$(notdir $(1)).log \
+	    && LIB_FILE=$(1) LIB_MACRO=$(2) LIB_CORNER=$(3) sta -no_splash -exit sram/check_lib.tcl > $$log 2>&1; \
+	    status=$$?; cat $$log; test $$status -eq 0 && ! grep -qE '^(Warning|Error)' $$log \
 	    && yosys -q -p "read_liberty -lib $(1)" && echo "PASS  $(1) in synthesis"
 
 sram-check: sram-views
@@ -36,7 +38,7 @@ sram-check: sram-views
 	done; done; \
 	exit $$status
 
-# a view with a broken table and one without its read arc must both fail
+# a view with a broken table and one whose arcs hang on clk1 must both fail
 SRAM_BAD_VIEW = sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60
 sram-check-bad: $(SRAM_BUILD)/lib/$(SRAM_BAD_VIEW).lib
 	mkdir -p $(SRAM_BUILD)/bad

@@ -1,2 +1,1 @@
-/timing_type : falling_edge ;/d
-/related_pin : "clk0" ;/{N;/falling/d}
+s/related_pin : "clk0" ;/related_pin : "clk1" ;/
