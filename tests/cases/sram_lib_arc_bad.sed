@@ -1,0 +1,1 @@
+s/related_pin : "clk0" ;/related_pin : "clk1" ;/
