@@ -1,4 +1,3 @@
-SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 
 # Icarus, which sign-off's liberty and logic checks compile with, rejects the kit's models
@@ -11,4 +10,34 @@ build/sram/verilog/%.v: $(SRAM_KIT_VERILOG)/%.v
 
 sram-verilog: $(SRAM_MACROS:%=build/sram/verilog/%.v)
 
-.PHONY: sram-verilog
+# ngspice against the committed views, a corner at a time with the two macros side by side
+RECHECK_CORNERS = $(SRAM_CORNERS)
+RECHECK_DIR = build/sram/recheck
+RECHECK_FLAGS =
+
+sram-recheck: sram-reduced
+	@mkdir -p $(RECHECK_DIR); status=0; \
+	for corner in $(RECHECK_CORNERS); do \
+	    python3 sram/recheck.py --corner $$corner --jobs 2 --out $(RECHECK_DIR) $(RECHECK_FLAGS) \
+	        > $(RECHECK_DIR)/$$corner.txt 2>&1 || status=1; \
+	    cat $(RECHECK_DIR)/$$corner.txt; \
+	done; \
+	exit $$status
+
+# a copy of one view whose first read delay is 20% slower must be missed, with every run done
+RECHECK_BAD_CELL = sky130_sram_1kbyte_1rw1r_32x256_8
+RECHECK_BAD_CORNER = tt_025C_1v80
+RECHECK_BAD_VIEW = $(RECHECK_BAD_CELL)_$(RECHECK_BAD_CORNER).lib
+RECHECK_BAD_DIR = build/sram/recheck_bad
+
+sram-recheck-bad: sram-reduced
+	rm -rf $(RECHECK_BAD_DIR) && mkdir -p $(RECHECK_BAD_DIR)/lib
+	awk -f tests/cases/sram_arc_bad.awk sram/lib/$(RECHECK_BAD_VIEW) > $(RECHECK_BAD_DIR)/lib/$(RECHECK_BAD_VIEW)
+	! cmp -s sram/lib/$(RECHECK_BAD_VIEW) $(RECHECK_BAD_DIR)/lib/$(RECHECK_BAD_VIEW)
+	! python3 sram/recheck.py --corner $(RECHECK_BAD_CORNER) --views $(RECHECK_BAD_DIR)/lib --cell $(RECHECK_BAD_CELL) \
+	    --only delays --jobs 1 --out $(RECHECK_BAD_DIR) > $(RECHECK_BAD_DIR)/result.txt 2>&1
+	cat $(RECHECK_BAD_DIR)/result.txt
+	grep -q 'cell_rise .* MISS ' $(RECHECK_BAD_DIR)/result.txt
+	! grep -q ' FAIL ' $(RECHECK_BAD_DIR)/result.txt
+
+.PHONY: sram-verilog sram-recheck sram-recheck-bad
