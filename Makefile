@@ -131,3 +131,4 @@ picture:
 
 .PHONY: picture
 include sram/reduction.mk
+include sram/sram.mk
