@@ -84,7 +84,7 @@ class Bench:
             values[f"addr1[{bit}]"] = 0.0
         return values
 
-    def initial(self):
+    def initial(self, full=False):
         """Row 0 holds PATTERN and the last row its complement in every column.
 
         The bench starts from these levels alone (uic), and the word line drivers pass a
@@ -98,7 +98,11 @@ class Bench:
         for row in range(self.info["rows"]):
             levels[f"xsram.xbank0.wl_0_{row}"] = 0.0
             levels[f"xsram.xbank0.wl_1_{row}"] = 0.0
-        for row, value in ((0, PATTERN), (self.info["rows"] - 1, ~PATTERN)):
+        rows = [(0, PATTERN), (self.info["rows"] - 1, ~PATTERN)]
+        if full:
+            # the reduced netlist loads its bit lines as if every removed cell held 0
+            rows = [(row, 0) for row in range(1, self.info["rows"] - 1)] + rows
+        for row, value in rows:
             for column in range(columns):
                 bit = word(value, column // self.info["mux"])
                 cell = CELL.format(row=row, column=column)

@@ -38,17 +38,23 @@ RESOLUTION = 0.010
 
 
 class Setup:
-    def __init__(self, macro, corner, work):
+    def __init__(self, macro, corner, work, netlist=None, full=False):
+        """netlist: a transistor netlist of the macro to use in place of the reduced one;
+        full: it holds every bit cell, which then start at a stored 0 outside the kept rows."""
         self.macro = macro
         self.corner = corner
         self.work = work
+        self.full = full
         self.vdd = CORNERS[corner][1]
         work.mkdir(parents=True, exist_ok=True)
-        reduced = work / f"{macro}.reduced.sp"
-        if not reduced.exists():
-            subprocess_reduce(macro, reduced)
+        if netlist is None:
+            netlist = work / f"{macro}.reduced.sp"
+            if not netlist.exists():
+                subprocess_reduce(macro, netlist)
         flat = work / f"{macro}.flat.sp"
-        flat.write_text(devices.flatten(reduced.read_text(), CORNERS[corner][0]))
+        text = devices.flatten(Path(netlist).read_text(), CORNERS[corner][0])
+        if not flat.exists() or flat.read_text() != text:
+            flat.write_text(text)
         models = work / "models.sp"
         models.write_text(devices.model_file(CORNERS[corner][0]))
         self.files = {"lib": devices.combined_lib(), "models": models.resolve(), "netlist": flat.resolve()}
@@ -61,7 +67,7 @@ class Setup:
         if loads is None:
             loads = {f"dout0[{bit}]": 0.005e-12 for bit in range(BITS)}
         fresh = spice.deck(path, self.corner, self.macro, self.files, self.ports, bench.waves(), bench.statics(),
-                           loads, bench.initial(), stop, saves, step_ps)
+                           loads, bench.initial(self.full), stop, saves, step_ps)
         if fresh:
             self.seconds += spice.run(path)
             self.runs += 1
@@ -90,7 +96,7 @@ def read_word(setup, wave, at):
 
 # read delay and output transition
 
-def read_grid(setup, pool):
+def read_grid(setup, pool, slews=None):
     """dout0 rises after the falling clock edge where a read gives 1, and every bit that
     holds 1 falls back to 0 after the next rising edge, when the sense amplifiers are
     released and the bit lines precharge. Both are measured in one bench per clock slew:
@@ -131,7 +137,7 @@ def read_grid(setup, pool):
         return slew, entries
 
     table = {key: {"delay": [], "transition": []} for key in ("rise", "fall")}
-    for slew, entries in sorted(pool.map(one, CLOCK_SLEWS)):
+    for slew, entries in sorted(pool.map(one, slews or CLOCK_SLEWS)):
         for key in ("rise", "fall"):
             table[key]["delay"].append([round(max(d for d, _ in entries[(key, load)]), 4)
                                         for load in range(len(DOUT_LOADS))])
@@ -258,9 +264,9 @@ def searches(setup, pool):
         (("clock", "period"), lambda x: trial(setup, "period", "", 0.0, period=x, name=f"period_{x:.4f}"),
          1.0, bench_period),
         (("clock", "high"), lambda x: trial(setup, "high", "", 0.0, high=x, low=half, name=f"high_{x:.4f}"),
-         0.1, half),
+         0.3, half),
         (("clock", "low"), lambda x: trial(setup, "low", "", 0.0, high=half, low=x, name=f"low_{x:.4f}"),
-         0.1, half),
+         0.3, half),
     ]
     found = bisect(setup, pool, runs)
     result = {"constraints": {}, "clock": {}}
@@ -324,7 +330,9 @@ def main():
     args = parser.parse_args()
 
     setup = Setup(args.macro, args.corner, args.work)
-    result = json.loads(args.out.read_text()) if args.out.exists() else {}
+    result = {"generated_by": "sram/characterize.py, do not edit by hand"}
+    if args.out.exists():
+        result.update(json.loads(args.out.read_text()))
     result.update({"macro": args.macro, "corner": args.corner, "period_ns": PERIOD,
                    "clock_slews_ns": CLOCK_SLEWS, "dout_loads_pf": DOUT_LOADS,
                    "input_slew_ns": INPUT_SLEW[args.corner], "bench_clock_slew_ns": BENCH_CLOCK_SLEW[args.corner],

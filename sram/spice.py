@@ -80,7 +80,9 @@ def deck(path, corner, macro, files, port_list, waves, statics, loads, initial, 
     lines.append(".end")
     text = "\n".join(lines) + "\n"
     path.parent.mkdir(parents=True, exist_ok=True)
-    if path.exists() and path.read_text() == text and path.with_suffix(".raw").exists():
+    log = path.with_suffix(".log")
+    finished = log.exists() and "Total analysis time" in log.read_text(errors="replace")
+    if path.exists() and path.read_text() == text and path.with_suffix(".raw").exists() and finished:
         return False
     path.write_text(text)
     path.with_suffix(".raw").unlink(missing_ok=True)
