@@ -130,5 +130,4 @@ picture:
 	    openroad -exit -no_splash scripts/layout_picture.tcl > build/pictures/picture.log 2>&1 || { tail -n 20 build/pictures/picture.log; exit 1; }
 
 .PHONY: picture
-include sram/reduction.mk
 include sram/sram.mk

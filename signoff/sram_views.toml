@@ -3,7 +3,9 @@ patience = 8
 
 [vars]
 views = "sram/lib"
-netlist = "build/sram/reduced/{cell}.sp"
+# the reduced netlist that made the views, with the kit's device model cards written once and
+# plain MOSFET cards, so that ngspice parses it in seconds (make sram-flat)
+netlist = "build/sram/flat/{corner}/{cell}.sp"
 verilog = "build/sram/verilog/{cell}.v"
 
 [[corner]]

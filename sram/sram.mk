@@ -53,3 +53,50 @@ sram-compare: sram-views
 
 
 .PHONY: sram-views sram-reduced sram-char sram-check sram-check-bad sram-compare
+
+# self-contained netlist of a macro at a corner (the kit's device model cards once, then the
+# reduced netlist with plain MOSFET cards), which sign-off and the recheck simulate
+SRAM_FLAT_CORNER = $(word 1,$(subst _, ,$(1)))
+$(SRAM_BUILD)/flat/%.sp: $(call sums,sram/devices.py sram/reduce.py) | sram-reduced
+	python3 sram/devices.py $(SRAM_BUILD)/reduced/$(notdir $*).sp $(call SRAM_FLAT_CORNER,$(patsubst %/,%,$(dir $*))) --out $@
+
+sram-flat: $(foreach corner,$(SRAM_CORNERS),$(foreach macro,$(SRAM_MACROS),$(SRAM_BUILD)/flat/$(corner)/$(macro).sp))
+
+# Error of the reduced netlist against the kit's full netlist at ss, bound fixed in
+# sram/reduction.py (2% on clk0 to dout0, 10 ps on addr0 setup). The full netlist takes
+# hours, so its figures are committed in sram/reduction/ and made again by sram-reduction-full.
+REDUCTION_DIR = $(SRAM_BUILD)/reduction
+REDUCTION_JOBS ?= 6
+REDUCTION_BAD_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_SRAM_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice
+
+sram-reduction-full:
+	for macro in $(SRAM_MACROS); do \
+	    python3 sram/reduction.py measure $$macro --netlist $(KIT_SRAM_SPICE)/$$macro.spice --full \
+	        --work $(REDUCTION_DIR)/full/$$macro --out sram/reduction/$${macro}_full_ss.json --jobs $(REDUCTION_JOBS) || exit 1; \
+	done
+
+$(REDUCTION_DIR)/%_reduced_ss.json: $(call sums,sram/reduction.py sram/characterize.py sram/benches.py sram/spice.py sram/devices.py sram/reduce.py)
+	python3 sram/reduce.py $* --out $(REDUCTION_DIR)/reduced/$*.sp
+	python3 sram/reduction.py measure $* --netlist $(REDUCTION_DIR)/reduced/$*.sp \
+	    --work $(REDUCTION_DIR)/reduced/$* --out $@.new --jobs $(REDUCTION_JOBS) && mv $@.new $@
+
+sram-reduction-check: $(foreach macro,$(SRAM_MACROS),$(REDUCTION_DIR)/$(macro)_reduced_ss.json)
+	@status=0; for macro in $(SRAM_MACROS); do \
+	    python3 sram/reduction.py compare sram/reduction/$${macro}_full_ss.json $(REDUCTION_DIR)/$${macro}_reduced_ss.json || status=1; \
+	done; exit $$status
+
+# the reduced netlist without the bit line loads of its removed rows must be outside the bound
+sram-reduction-check-bad: $(call sums,sram/reduction.py sram/reduce.py sram/reduction/bad_bitlines.sed)
+	mkdir -p $(REDUCTION_DIR)/bad
+	python3 sram/reduce.py $(REDUCTION_BAD_MACRO) --out $(REDUCTION_DIR)/bad/good.sp
+	sed -f sram/reduction/bad_bitlines.sed $(REDUCTION_DIR)/bad/good.sp > $(REDUCTION_DIR)/bad/$(REDUCTION_BAD_MACRO).sp
+	! cmp -s $(REDUCTION_DIR)/bad/good.sp $(REDUCTION_DIR)/bad/$(REDUCTION_BAD_MACRO).sp
+	python3 sram/reduction.py measure $(REDUCTION_BAD_MACRO) --netlist $(REDUCTION_DIR)/bad/$(REDUCTION_BAD_MACRO).sp --no-setup \
+	    --work $(REDUCTION_DIR)/bad/run --out $(REDUCTION_DIR)/bad/result.json
+	! python3 sram/reduction.py compare sram/reduction/$(REDUCTION_BAD_MACRO)_full_ss.json $(REDUCTION_DIR)/bad/result.json \
+	    > $(REDUCTION_DIR)/bad/compare.txt
+	cat $(REDUCTION_DIR)/bad/compare.txt
+	grep -q '^clk0->dout0 rise .* OUT$$' $(REDUCTION_DIR)/bad/compare.txt
+
+.PHONY: sram-flat sram-reduction-full sram-reduction-check sram-reduction-check-bad
