@@ -6,6 +6,7 @@ include flow/backend.mk
 include tests/reset_x.mk
 include flow/eco.mk
 include flow/rel12.mk
+include sram/sram.mk
 include sram/recheck.mk
 include flow/sram_paths.mk
 
@@ -130,4 +131,3 @@ picture:
 	    openroad -exit -no_splash scripts/layout_picture.tcl > build/pictures/picture.log 2>&1 || { tail -n 20 build/pictures/picture.log; exit 1; }
 
 .PHONY: picture
-include sram/sram.mk
