@@ -100,3 +100,12 @@ sram-reduction-check-bad: $(call sums,sram/reduction.py sram/reduce.py sram/redu
 	grep -q '^clk0->dout0 rise .* OUT$$' $(REDUCTION_DIR)/bad/compare.txt
 
 .PHONY: sram-flat sram-reduction-full sram-reduction-check sram-reduction-check-bad
+
+# the vectors in signoff/sram_views.toml are those that sram/vectors.py writes
+sram-vectors-check:
+	mkdir -p $(SRAM_BUILD)
+	python3 sram/vectors.py > $(SRAM_BUILD)/vectors.toml
+	sed -n '/^# port 0 vectors/,$$p' signoff/sram_views.toml > $(SRAM_BUILD)/vectors.committed.toml
+	diff $(SRAM_BUILD)/vectors.toml $(SRAM_BUILD)/vectors.committed.toml && echo "PASS  signoff/sram_views.toml holds the vectors of sram/vectors.py"
+
+.PHONY: sram-vectors-check
