@@ -221,6 +221,78 @@ def trial(setup, pin, check, offset, period=None, high=None, low=None, name=None
     return read_word(setup, wave, stop * 1e-9) == expected
 
 
+# The trials above move each address, mask, select and write-enable bit one way only (din0
+# moves half of its bits each way). These move them the other way, so that each pin's rise
+# and fall constraints are both found.
+FORWARD_EDGE = {  # the data edge that the trial above moves, for setup and for hold
+    "addr0": ("rise", "fall"), "wmask0": ("rise", "fall"),
+    "csb0": ("fall", "rise"), "web0": ("fall", "rise"),
+}
+
+
+def reverse_trial(setup, pin, check, offset, name=None):
+    """addr0 moves from the last row to row 0; csb0, web0 and wmask0 move so as to stop a
+    write of the complement into row 0 (deselect, read, masked), which must then not
+    happen. Offsets as in trial()."""
+    corner = setup.corner
+    bench = Bench(setup.macro, corner, BENCH_PERIOD[corner], BENCH_CLOCK_SLEW[corner], INPUT_SLEW[corner])
+    top = bench.top_address
+    complement = ~PATTERN & 0xFFFFFFFF
+    vdd = setup.vdd
+    if pin == "addr0":
+        first, tested = bench.cycle(), bench.cycle()
+        last = tested
+        bench.operation(first, address=top)
+        bench.operation(tested, address=0, skip=("addr0",))
+        for bit in range(bench.address_bits):
+            if check == "setup":
+                bench.set(f"addr0[{bit}]", vdd * word(top, bit), tested)
+                bench.set(f"addr0[{bit}]", 0.0, tested, offset)
+            else:
+                bench.set(f"addr0[{bit}]", 0.0, tested)
+                bench.set(f"addr0[{bit}]", vdd * word(top, bit), tested, -offset)
+        expected = PATTERN
+    else:
+        first, tested, last = bench.cycle(), bench.cycle(), bench.cycle()
+        bench.operation(first, address=0)
+        bench.operation(tested, write=True, address=0, data=complement, skip=(pin,))
+        # the level that lets the write happen, and the one that stops it
+        going, stopped = {"csb0": (0.0, vdd), "web0": (0.0, vdd), "wmask0": (vdd, 0.0)}[pin]
+        bits = [f"wmask0[{bit}]" for bit in range(4)] if pin == "wmask0" else [pin]
+        for bit in bits:
+            if check == "setup":
+                bench.set(bit, going, tested)
+                bench.set(bit, stopped, tested, offset)
+            else:
+                bench.set(bit, stopped, tested)
+                bench.set(bit, going, tested, -offset)
+        bench.operation(last, address=0)
+        expected = PATTERN
+    stop = bench.falls[last] + (bench.rises[1] - bench.rises[0]) / 2
+    label = name or f"{pin}_{check}_reverse_{offset:+.4f}"
+    wave = setup.simulate(label, bench, DOUT, stop, step_ps=200)
+    return read_word(setup, wave, stop * 1e-9) == expected
+
+
+def reverse_searches(setup, pool, forward, span=0.3):
+    """The other edge of each pin, searched within span of the edge found by trial()."""
+    runs = []
+    for pin in FORWARD_EDGE:
+        for check in ("setup", "hold"):
+            edge = forward[pin][check]["edge"]
+            if edge is None:
+                continue
+            runs.append(((pin, check), lambda x, p=pin, c=check: reverse_trial(setup, p, c, x),
+                         round(edge - span, 4), round(edge + span, 4)))
+    found = bisect(setup, pool, runs)
+    result = {}
+    for (pin, check), (edge, note) in found.items():
+        result.setdefault(pin, {})[check] = {
+            "edge": None if edge is None else round(edge, 4),
+            "value": None if edge is None else round(edge + MARGIN, 4), "note": note}
+    return result
+
+
 def bisect(setup, pool, searches, resolution=RESOLUTION):
     """Boundary of each search, run side by side.
 
@@ -326,7 +398,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=6)
-    parser.add_argument("--steps", default="caps,read,search")
+    parser.add_argument("--steps", default="caps,read,search,reverse")
     args = parser.parse_args()
 
     setup = Setup(args.macro, args.corner, args.work)
@@ -350,6 +422,8 @@ def main():
                 result["read"] = read_grid(setup, pool)
             elif step == "search":
                 result.update(searches(setup, pool))
+            elif step == "reverse":
+                result["reverse"] = reverse_searches(setup, pool, result["constraints"])
             else:
                 sys.exit(f"unknown step {step}")
             result.setdefault("minutes", {})[step] = round((time.time() - begun) / 60, 1)

@@ -57,13 +57,30 @@ class Writer:
         return "\n".join(self.lines) + "\n"
 
 
-def constraint(out, kind, value, note):
+# the data edge that the first search of each pin moves, for setup and for hold; the
+# reverse search gives the other edge, and din0 moves half of its bits each way
+FORWARD_EDGE = {
+    "addr0": ("rise", "fall"), "wmask0": ("rise", "fall"),
+    "csb0": ("fall", "rise"), "web0": ("fall", "rise"),
+}
+
+
+def edge_values(result, pin, kind):
+    forward = result["constraints"][pin][kind]["value"]
+    if pin not in FORWARD_EDGE:
+        return {"rise": forward, "fall": forward}
+    other = result["reverse"][pin][kind]["value"]
+    first = FORWARD_EDGE[pin][0 if kind == "setup" else 1]
+    return {first: forward, ("fall" if first == "rise" else "rise"): other}
+
+
+def constraint(out, kind, values):
     out(f"timing () {{")
     out(f"timing_type : {kind}_rising ;")
     out('related_pin : "clk0" ;')
     for edge in ("rise", "fall"):
         out(f"{edge}_constraint (scalar) {{")
-        out(f'values ("{value:.4f}") ;')
+        out(f'values ("{values[edge]:.4f}") ;')
         out("}")
     out("}")
 
@@ -154,6 +171,7 @@ def write(result, macro, corner):
     out(f"cell_leakage_power : {leakage:.6f} ;")
 
     def input_bus(name, bus_type, pin_cap, width, checks, memory_write=False):
+        # checks: True where the pin has setup and hold
         out(f"bus ({name}) {{")
         out(f"bus_type : {bus_type} ;")
         out("direction : input ;")
@@ -166,7 +184,7 @@ def write(result, macro, corner):
         out(f"pin ({name}[{width - 1}:0]) {{")
         if checks:
             for kind in ("setup", "hold"):
-                constraint(out, kind, checks[kind]["value"], checks[kind]["note"])
+                constraint(out, kind, edge_values(result, name, kind))
         out("}")
         out("}")
 
@@ -176,10 +194,10 @@ def write(result, macro, corner):
         out(f"capacitance : {pin_cap:.5f} ;")
         if checks:
             for kind in ("setup", "hold"):
-                constraint(out, kind, checks[kind]["value"], checks[kind]["note"])
+                constraint(out, kind, edge_values(result, name, kind))
         out("}")
 
-    input_bus("din0", "data", pin_caps["din0[0]"], 32, setups["din0"], memory_write=True)
+    input_bus("din0", "data", pin_caps["din0[0]"], 32, True, memory_write=True)
     out("bus (dout0) {")
     out("bus_type : data ;")
     out("direction : output ;")
@@ -202,10 +220,10 @@ def write(result, macro, corner):
         out("}")
     out("}")
     out("}")
-    input_bus("addr0", "addr", pin_caps["addr0[0]"], address_width, setups["addr0"])
-    input_bus("wmask0", "wmask", pin_caps["wmask0[0]"], 4, setups["wmask0"])
-    input_pin("csb0", pin_caps["csb0"], setups["csb0"])
-    input_pin("web0", pin_caps["web0"], setups["web0"])
+    input_bus("addr0", "addr", pin_caps["addr0[0]"], address_width, True)
+    input_bus("wmask0", "wmask", pin_caps["wmask0[0]"], 4, True)
+    input_pin("csb0", pin_caps["csb0"], True)
+    input_pin("web0", pin_caps["web0"], True)
 
     out("pin (clk0) {")
     out("clock : true ;")
@@ -259,13 +277,14 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     result = json.loads(args.results.read_text())
-    missing = [key for key in ("read", "clock", "constraints", "capacitance_pf", "leakage_w") if key not in result]
+    missing = [key for key in ("read", "clock", "constraints", "reverse", "capacitance_pf", "leakage_w") if key not in result]
     if missing:
         sys.exit(f"{args.results}: no {', '.join(missing)}")
-    for pin, checks in result["constraints"].items():
-        for kind, entry in checks.items():
-            if entry["value"] is None:
-                sys.exit(f"{args.results}: {pin} {kind} has no value ({entry['note']})")
+    for group in ("constraints", "reverse"):
+        for pin, checks in result[group].items():
+            for kind, entry in checks.items():
+                if entry["value"] is None:
+                    sys.exit(f"{args.results}: {pin} {kind} ({group}) has no value ({entry['note']})")
     for key, entry in result["clock"].items():
         if entry["value"] is None:
             sys.exit(f"{args.results}: clock {key} has no value ({entry['note']})")
