@@ -331,7 +331,8 @@ def searches(setup, pool):
     for pin in ("csb0", "web0", "addr0", "din0", "wmask0"):
         # setup passes with the input early, hold passes with the input held long
         for check in ("setup", "hold"):
-            runs.append(((pin, check), lambda x, p=pin, c=check: trial(setup, p, c, x), -1.0, 2.0))
+            # the passing end stays clear of the input changes at the falling edges around the cycle
+            runs.append(((pin, check), lambda x, p=pin, c=check: trial(setup, p, c, x), -1.0, min(2.0, half - 0.4)))
     runs += [
         (("clock", "period"), lambda x: trial(setup, "period", "", 0.0, period=x, name=f"period_{x:.4f}"),
          1.0, bench_period),

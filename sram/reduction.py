@@ -21,6 +21,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import characterize
+import spice
 from spice import MACROS
 
 CORNER = "ss_100C_1v60"
@@ -50,6 +51,7 @@ def search(func, fail, good, points, resolution):
 
 
 def measure(args):
+    spice.TIMEOUT = args.timeout_minutes * 60
     setup = characterize.Setup(args.macro, CORNER, args.work, netlist=args.netlist, full=args.full)
     started = time.time()
     result = {"macro": args.macro, "corner": CORNER, "netlist": str(args.netlist), "full": args.full,
@@ -112,6 +114,7 @@ def main():
     m.add_argument("--out", type=Path, required=True)
     m.add_argument("--jobs", type=int, default=6)
     m.add_argument("--no-setup", action="store_true")
+    m.add_argument("--timeout-minutes", type=int, default=60, help="for one ngspice run")
     m.add_argument("--setup-bracket", type=float, nargs=2, default=(-1.0, 0.5), metavar=("FAIL", "PASS"))
     c = sub.add_parser("compare")
     c.add_argument("full", type=Path)

@@ -90,7 +90,12 @@ def deck(path, corner, macro, files, port_list, waves, statics, loads, initial, 
     return True
 
 
-def run(path, timeout=3600):
+# seconds for one ngspice run; the kit's full netlist needs more than the reduced one
+TIMEOUT = 3600
+
+
+def run(path, timeout=None):
+    timeout = timeout or TIMEOUT
     started = time.time()
     raw = path.with_suffix(".raw")
     log = path.with_suffix(".log")
