@@ -33,6 +33,12 @@ INPUT_SLEW = {"ss_100C_1v60": 0.35, "tt_025C_1v80": 0.20, "ff_n40C_1v95": 0.14}
 BENCH_PERIOD = {"ss_100C_1v60": 7.0, "tt_025C_1v80": 5.0, "ff_n40C_1v95": 4.0}
 BENCH_CLOCK_SLEW = {"ss_100C_1v60": 0.13, "tt_025C_1v80": 0.08, "ff_n40C_1v95": 0.06}
 PERIOD = 11.111
+# A trial's last read is judged this long after the last falling edge of the clock, or half
+# a bench period if that is longer. At tt and ff the read data of the slowest bits are not
+# yet past 80% of the supply half a bench period (2.5 and 2.0 ns) after the edge, and a
+# bench judged then fails at both ends of a read search; the clock stays low after the last
+# cycle, so the word does not change before it is judged.
+JUDGED_AFTER = {"ss_100C_1v60": 3.5, "tt_025C_1v80": 4.0, "ff_n40C_1v95": 4.0}
 MARGIN = 0.010
 RESOLUTION = 0.010
 
@@ -215,7 +221,7 @@ def trial(setup, pin, check, offset, period=None, high=None, low=None, name=None
         bench.operation(last, address=0)
         expected = complement
 
-    stop = bench.falls[last] + (bench.rises[1] - bench.rises[0]) / 2
+    stop = bench.falls[last] + max((bench.rises[1] - bench.rises[0]) / 2, JUDGED_AFTER[corner])
     label = name or f"{pin}_{check}_{offset:+.4f}"
     wave = setup.simulate(label, bench, DOUT, stop, step_ps=200)
     return read_word(setup, wave, stop * 1e-9) == expected
@@ -268,7 +274,7 @@ def reverse_trial(setup, pin, check, offset, name=None):
                 bench.set(bit, going, tested, -offset)
         bench.operation(last, address=0)
         expected = PATTERN
-    stop = bench.falls[last] + (bench.rises[1] - bench.rises[0]) / 2
+    stop = bench.falls[last] + max((bench.rises[1] - bench.rises[0]) / 2, JUDGED_AFTER[corner])
     label = name or f"{pin}_{check}_reverse_{offset:+.4f}"
     wave = setup.simulate(label, bench, DOUT, stop, step_ps=200)
     return read_word(setup, wave, stop * 1e-9) == expected
