@@ -33,6 +33,12 @@ INPUT_SLEW = {"ss_100C_1v60": 0.35, "tt_025C_1v80": 0.20, "ff_n40C_1v95": 0.14}
 BENCH_PERIOD = {"ss_100C_1v60": 7.0, "tt_025C_1v80": 5.0, "ff_n40C_1v95": 4.0}
 BENCH_CLOCK_SLEW = {"ss_100C_1v60": 0.13, "tt_025C_1v80": 0.08, "ff_n40C_1v95": 0.06}
 PERIOD = 11.111
+# A trial's last read is judged this long after the last falling edge of the clock, or half
+# a bench period if that is longer. At tt and ff the read data of the slowest bits are not
+# yet past 80% of the supply half a bench period (2.5 and 2.0 ns) after the edge, and a
+# bench judged then fails at both ends of a read search; the clock stays low after the last
+# cycle, so the word does not change before it is judged.
+JUDGED_AFTER = {"ss_100C_1v60": 3.5, "tt_025C_1v80": 4.0, "ff_n40C_1v95": 4.0}
 MARGIN = 0.010
 RESOLUTION = 0.010
 
@@ -215,10 +221,82 @@ def trial(setup, pin, check, offset, period=None, high=None, low=None, name=None
         bench.operation(last, address=0)
         expected = complement
 
-    stop = bench.falls[last] + (bench.rises[1] - bench.rises[0]) / 2
+    stop = bench.falls[last] + max((bench.rises[1] - bench.rises[0]) / 2, JUDGED_AFTER[corner])
     label = name or f"{pin}_{check}_{offset:+.4f}"
     wave = setup.simulate(label, bench, DOUT, stop, step_ps=200)
     return read_word(setup, wave, stop * 1e-9) == expected
+
+
+# The trials above move each address, mask, select and write-enable bit one way only (din0
+# moves half of its bits each way). These move them the other way, so that each pin's rise
+# and fall constraints are both found.
+FORWARD_EDGE = {  # the data edge that the trial above moves, for setup and for hold
+    "addr0": ("rise", "fall"), "wmask0": ("rise", "fall"),
+    "csb0": ("fall", "rise"), "web0": ("fall", "rise"),
+}
+
+
+def reverse_trial(setup, pin, check, offset, name=None):
+    """addr0 moves from the last row to row 0; csb0, web0 and wmask0 move so as to stop a
+    write of the complement into row 0 (deselect, read, masked), which must then not
+    happen. Offsets as in trial()."""
+    corner = setup.corner
+    bench = Bench(setup.macro, corner, BENCH_PERIOD[corner], BENCH_CLOCK_SLEW[corner], INPUT_SLEW[corner])
+    top = bench.top_address
+    complement = ~PATTERN & 0xFFFFFFFF
+    vdd = setup.vdd
+    if pin == "addr0":
+        first, tested = bench.cycle(), bench.cycle()
+        last = tested
+        bench.operation(first, address=top)
+        bench.operation(tested, address=0, skip=("addr0",))
+        for bit in range(bench.address_bits):
+            if check == "setup":
+                bench.set(f"addr0[{bit}]", vdd * word(top, bit), tested)
+                bench.set(f"addr0[{bit}]", 0.0, tested, offset)
+            else:
+                bench.set(f"addr0[{bit}]", 0.0, tested)
+                bench.set(f"addr0[{bit}]", vdd * word(top, bit), tested, -offset)
+        expected = PATTERN
+    else:
+        first, tested, last = bench.cycle(), bench.cycle(), bench.cycle()
+        bench.operation(first, address=0)
+        bench.operation(tested, write=True, address=0, data=complement, skip=(pin,))
+        # the level that lets the write happen, and the one that stops it
+        going, stopped = {"csb0": (0.0, vdd), "web0": (0.0, vdd), "wmask0": (vdd, 0.0)}[pin]
+        bits = [f"wmask0[{bit}]" for bit in range(4)] if pin == "wmask0" else [pin]
+        for bit in bits:
+            if check == "setup":
+                bench.set(bit, going, tested)
+                bench.set(bit, stopped, tested, offset)
+            else:
+                bench.set(bit, stopped, tested)
+                bench.set(bit, going, tested, -offset)
+        bench.operation(last, address=0)
+        expected = PATTERN
+    stop = bench.falls[last] + max((bench.rises[1] - bench.rises[0]) / 2, JUDGED_AFTER[corner])
+    label = name or f"{pin}_{check}_reverse_{offset:+.4f}"
+    wave = setup.simulate(label, bench, DOUT, stop, step_ps=200)
+    return read_word(setup, wave, stop * 1e-9) == expected
+
+
+def reverse_searches(setup, pool, forward, span=0.3):
+    """The other edge of each pin, searched within span of the edge found by trial()."""
+    runs = []
+    for pin in FORWARD_EDGE:
+        for check in ("setup", "hold"):
+            edge = forward[pin][check]["edge"]
+            if edge is None:
+                continue
+            runs.append(((pin, check), lambda x, p=pin, c=check: reverse_trial(setup, p, c, x),
+                         round(edge - span, 4), round(edge + span, 4)))
+    found = bisect(setup, pool, runs)
+    result = {}
+    for (pin, check), (edge, note) in found.items():
+        result.setdefault(pin, {})[check] = {
+            "edge": None if edge is None else round(edge, 4),
+            "value": None if edge is None else round(edge + MARGIN, 4), "note": note}
+    return result
 
 
 def bisect(setup, pool, searches, resolution=RESOLUTION):
@@ -259,7 +337,8 @@ def searches(setup, pool):
     for pin in ("csb0", "web0", "addr0", "din0", "wmask0"):
         # setup passes with the input early, hold passes with the input held long
         for check in ("setup", "hold"):
-            runs.append(((pin, check), lambda x, p=pin, c=check: trial(setup, p, c, x), -1.0, 2.0))
+            # the passing end stays clear of the input changes at the falling edges around the cycle
+            runs.append(((pin, check), lambda x, p=pin, c=check: trial(setup, p, c, x), -1.0, min(2.0, half - 0.4)))
     runs += [
         (("clock", "period"), lambda x: trial(setup, "period", "", 0.0, period=x, name=f"period_{x:.4f}"),
          1.0, bench_period),
@@ -326,7 +405,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=6)
-    parser.add_argument("--steps", default="caps,read,search")
+    parser.add_argument("--steps", default="caps,read,search,reverse")
     args = parser.parse_args()
 
     setup = Setup(args.macro, args.corner, args.work)
@@ -350,6 +429,8 @@ def main():
                 result["read"] = read_grid(setup, pool)
             elif step == "search":
                 result.update(searches(setup, pool))
+            elif step == "reverse":
+                result["reverse"] = reverse_searches(setup, pool, result["constraints"])
             else:
                 sys.exit(f"unknown step {step}")
             result.setdefault("minutes", {})[step] = round((time.time() - begun) / 60, 1)
