@@ -23,6 +23,12 @@ sram-char:
 	    --out sram/results/$(SRAM_MACRO)_$(SRAM_CORNER).json --jobs $(SRAM_JOBS)
 	python3 sram/liberty.py sram/results/$(SRAM_MACRO)_$(SRAM_CORNER).json --out sram/lib/$(SRAM_MACRO)_$(SRAM_CORNER).lib
 
+# every macro at every corner, one after the other (hours)
+sram-characterize:
+	for macro in $(SRAM_MACROS); do for corner in $(SRAM_CORNERS); do \
+	    $(MAKE) --no-print-directory sram-char SRAM_MACRO=$$macro SRAM_CORNER=$$corner || exit 1; \
+	done; done
+
 # each view parses in the timer without a warning and in synthesis, and holds its port 0 arcs
 sram_check = mkdir -p $(SRAM_BUILD)/check && log=$(SRAM_BUILD)/check/$(notdir $(1)).log \
 	    && LIB_FILE=$(1) LIB_MACRO=$(2) LIB_CORNER=$(3) sta -no_splash -exit sram/check_lib.tcl > $$log 2>&1; \
@@ -52,7 +58,7 @@ sram-compare: sram-views
 	python3 sram/compare_kit.py $(foreach macro,$(SRAM_MACROS),$(SRAM_BUILD)/lib/$(macro)_tt_025C_1v80.lib)
 
 
-.PHONY: sram-views sram-reduced sram-char sram-check sram-check-bad sram-compare
+.PHONY: sram-views sram-reduced sram-char sram-characterize sram-check sram-check-bad sram-compare
 
 # self-contained netlist of a macro at a corner (the kit's device model cards once, then the
 # reduced netlist with plain MOSFET cards), which sign-off and the recheck simulate
