@@ -67,10 +67,21 @@ test:
 # sign-off of the SRAM views that it reads. A failed own check does not stop the sign-off, but
 # make ends with an error that names it, unless its key (RELEASE:CHECK) stands in
 # signoff/pending. SIGNOFF_FLAGS=--record or --release go to every sign-off.
-signoff: rel12-handoff
+# The SRAM views' sign-off simulates the self-contained netlists and reads the Verilog models
+# with their specify blocks; the recheck in ngspice stands in for what it cannot simulate.
+signoff: rel12-handoff signoff-sram-views-inputs
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.2 || status=1; \
+	$(MAKE) --no-print-directory signoff-sram-views || status=1; \
+	exit $$status
+
+signoff-sram-views-inputs: sram-check sram-flat sram-verilog sram-vectors-check
+
+signoff-sram-views: signoff-sram-views-inputs
+	status=0; \
 	signoff run $(SRAM_VIEWS_CONFIG) --out build/signoff/sram_views $(SIGNOFF_FLAGS) || status=1; \
+	echo "own check sram-recheck (ngspice at one grid point of each arc)"; \
+	$(MAKE) --no-print-directory sram-recheck || { echo "FAIL  own check sram_views:sram-recheck"; status=1; }; \
 	exit $$status
 
 # each release alone, from its own layout
@@ -118,7 +129,7 @@ signoff-run-bad: $(FINAL_DEF)
 	grep -q '^SIGNOFF PARTIAL' $(BACKEND_DIR)/signoff_bad/result.txt
 	grep -q '^FAIL  own check 1.0:scan-shift$$' $(BACKEND_DIR)/signoff_bad/result.txt
 
-.PHONY: help model-test ref-check bench test signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-run signoff-run-bad
+.PHONY: help model-test ref-check bench test signoff signoff-sram-views signoff-sram-views-inputs signoff-1.0 signoff-1.1 signoff-1.2 signoff-run signoff-run-bad
 
 # layout picture of a stage, for runs/ and the README
 PICTURE_DEF ?= $(BUILD_DIR)/7_placed.def
