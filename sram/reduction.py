@@ -61,7 +61,15 @@ def measure(args):
     result["read"] = {edge: read[edge]["delay"][0] for edge in ("rise", "fall")}
     result["read_minutes"] = round((time.time() - started) / 60, 1)
     args.out.write_text(json.dumps(result, indent=1) + "\n")
-    if not args.no_setup:
+    if args.setup_at:
+        # pass or fail of the setup trial at given offsets, side by side: a check of the bound
+        # around another netlist's edge, where a search would take too long
+        begun = time.time()
+        with ThreadPoolExecutor(max_workers=len(args.setup_at)) as pool:
+            outcome = list(pool.map(lambda x: characterize.trial(setup, "addr0", "setup", x), args.setup_at))
+        result["addr0_setup_trials"] = {f"{x:.4f}": passed for x, passed in zip(args.setup_at, outcome)}
+        result["setup_minutes"] = round((time.time() - begun) / 60, 1)
+    elif not args.no_setup:
         begun = time.time()
         low, high = args.setup_bracket
 
@@ -88,7 +96,19 @@ def compare(args):
             print(f"{line:28} {a:9.4f} {b:9.4f} {error * 100:8.2f}%  {DELAY_BOUND * 100:g}%  {'ok' if ok else 'OUT'}")
             if not ok:
                 failed.append(line)
-    if "addr0_setup_ns" in full and "addr0_setup_ns" in other:
+    if "addr0_setup_trials" in full and "addr0_setup_ns" in other:
+        trials = {float(x): passed for x, passed in full["addr0_setup_trials"].items()}
+        failing = [x for x, passed in trials.items() if not passed]
+        passing = [x for x, passed in trials.items() if passed]
+        edge = other["addr0_setup_ns"]["pass"]
+        ok = bool(failing) and bool(passing) and max(failing) < min(passing) \
+            and min(passing) - edge <= SETUP_BOUND + 1e-9 and edge - max(failing) <= SETUP_BOUND + 1e-9
+        print(f"{'addr0 setup':28} full passes at {sorted(passing)} and fails at {sorted(failing)}; "
+              f"reduced edge {edge:.4f}: full edge in ({max(failing, default=float('nan')):.4f}, "
+              f"{min(passing, default=float('nan')):.4f}]  {SETUP_BOUND * 1000:g}ps  {'ok' if ok else 'OUT'}")
+        if not ok:
+            failed.append("addr0 setup")
+    elif "addr0_setup_ns" in full and "addr0_setup_ns" in other:
         a, b = full["addr0_setup_ns"]["pass"], other["addr0_setup_ns"]["pass"]
         ok = abs(b - a) <= SETUP_BOUND
         print(f"{'addr0 setup':28} {a:9.4f} {b:9.4f} {(b - a) * 1000:7.1f}ps  {SETUP_BOUND * 1000:g}ps  {'ok' if ok else 'OUT'}")
@@ -114,6 +134,7 @@ def main():
     m.add_argument("--out", type=Path, required=True)
     m.add_argument("--jobs", type=int, default=6)
     m.add_argument("--no-setup", action="store_true")
+    m.add_argument("--setup-at", type=float, nargs="+", help="setup trials at these offsets in place of a search")
     m.add_argument("--timeout-minutes", type=int, default=60, help="for one ngspice run")
     m.add_argument("--setup-bracket", type=float, nargs=2, default=(-1.0, 0.5), metavar=("FAIL", "PASS"))
     c = sub.add_parser("compare")

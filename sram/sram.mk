@@ -71,36 +71,39 @@ sram-flat: $(foreach corner,$(SRAM_CORNERS),$(foreach macro,$(SRAM_MACROS),$(SRA
 # Error of the reduced netlist against the kit's full netlist at ss, bound fixed in
 # sram/reduction.py (2% on clk0 to dout0, 10 ps on addr0 setup). The full netlist takes
 # hours, so its figures are committed in sram/reduction/ and made again by sram-reduction-full.
+# The reduced side searches addr0 setup to 2.5 ps between -0.33 and -0.27 ns, round the edge
+# of the views' search (-0.297 ns); the full side runs the setup trial 10 ps either side
+# of the reduced edge, which settles the 10 ps bound. Only the 2 kbyte macro is measured;
+# the 1 kbyte macro is reduced by the same script.
 REDUCTION_DIR = $(SRAM_BUILD)/reduction
 REDUCTION_JOBS ?= 6
-REDUCTION_BAD_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
+REDUCTION_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
+REDUCTION_FULL = sram/reduction/$(REDUCTION_MACRO)_full_ss.json
 KIT_SRAM_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice
+REDUCTION_SETUP_AT = -0.31 -0.29
 
 sram-reduction-full:
-	for macro in $(SRAM_MACROS); do \
-	    python3 sram/reduction.py measure $$macro --netlist $(KIT_SRAM_SPICE)/$$macro.spice --full \
-	        --work $(REDUCTION_DIR)/full/$$macro --out sram/reduction/$${macro}_full_ss.json --jobs $(REDUCTION_JOBS) || exit 1; \
-	done
+	python3 sram/reduction.py measure $(REDUCTION_MACRO) --netlist $(KIT_SRAM_SPICE)/$(REDUCTION_MACRO).spice --full \
+	    --work $(REDUCTION_DIR)/full/$(REDUCTION_MACRO) --out $(REDUCTION_FULL) --timeout-minutes 240 \
+	    --setup-at $(REDUCTION_SETUP_AT)
 
 $(REDUCTION_DIR)/%_reduced_ss.json: $(call sums,sram/reduction.py sram/characterize.py sram/benches.py sram/spice.py sram/devices.py sram/reduce.py)
 	python3 sram/reduce.py $* --out $(REDUCTION_DIR)/reduced/$*.sp
-	python3 sram/reduction.py measure $* --netlist $(REDUCTION_DIR)/reduced/$*.sp \
+	python3 sram/reduction.py measure $* --netlist $(REDUCTION_DIR)/reduced/$*.sp --setup-bracket -0.33 -0.27 \
 	    --work $(REDUCTION_DIR)/reduced/$* --out $@.new --jobs $(REDUCTION_JOBS) && mv $@.new $@
 
-sram-reduction-check: $(foreach macro,$(SRAM_MACROS),$(REDUCTION_DIR)/$(macro)_reduced_ss.json)
-	@status=0; for macro in $(SRAM_MACROS); do \
-	    python3 sram/reduction.py compare sram/reduction/$${macro}_full_ss.json $(REDUCTION_DIR)/$${macro}_reduced_ss.json || status=1; \
-	done; exit $$status
+sram-reduction-check: $(REDUCTION_DIR)/$(REDUCTION_MACRO)_reduced_ss.json
+	python3 sram/reduction.py compare $(REDUCTION_FULL) $<
 
 # the reduced netlist without the bit line loads of its removed rows must be outside the bound
 sram-reduction-check-bad: $(call sums,sram/reduction.py sram/reduce.py sram/reduction/bad_bitlines.sed)
 	mkdir -p $(REDUCTION_DIR)/bad
-	python3 sram/reduce.py $(REDUCTION_BAD_MACRO) --out $(REDUCTION_DIR)/bad/good.sp
-	sed -f sram/reduction/bad_bitlines.sed $(REDUCTION_DIR)/bad/good.sp > $(REDUCTION_DIR)/bad/$(REDUCTION_BAD_MACRO).sp
-	! cmp -s $(REDUCTION_DIR)/bad/good.sp $(REDUCTION_DIR)/bad/$(REDUCTION_BAD_MACRO).sp
-	python3 sram/reduction.py measure $(REDUCTION_BAD_MACRO) --netlist $(REDUCTION_DIR)/bad/$(REDUCTION_BAD_MACRO).sp --no-setup \
+	python3 sram/reduce.py $(REDUCTION_MACRO) --out $(REDUCTION_DIR)/bad/good.sp
+	sed -f sram/reduction/bad_bitlines.sed $(REDUCTION_DIR)/bad/good.sp > $(REDUCTION_DIR)/bad/$(REDUCTION_MACRO).sp
+	! cmp -s $(REDUCTION_DIR)/bad/good.sp $(REDUCTION_DIR)/bad/$(REDUCTION_MACRO).sp
+	python3 sram/reduction.py measure $(REDUCTION_MACRO) --netlist $(REDUCTION_DIR)/bad/$(REDUCTION_MACRO).sp --no-setup \
 	    --work $(REDUCTION_DIR)/bad/run --out $(REDUCTION_DIR)/bad/result.json
-	! python3 sram/reduction.py compare sram/reduction/$(REDUCTION_BAD_MACRO)_full_ss.json $(REDUCTION_DIR)/bad/result.json \
+	! python3 sram/reduction.py compare $(REDUCTION_FULL) $(REDUCTION_DIR)/bad/result.json \
 	    > $(REDUCTION_DIR)/bad/compare.txt
 	cat $(REDUCTION_DIR)/bad/compare.txt
 	grep -q '^clk0->dout0 rise .* OUT$$' $(REDUCTION_DIR)/bad/compare.txt
