@@ -3,6 +3,8 @@
 SRAM_PATHS_DIR = build/sram_paths
 SRAM_PATHS_TIMER = sta -no_init -no_splash -threads 1 -exit
 SRAM_PATHS_JOBS = 3
+# the corners whose views exist; all three by default
+SRAM_PATHS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # sign-off's extraction of the 1.1 layout, made again only when the DEF's content changes
 SRAM_PATHS_SIGNOFF = build/signoff/sram-paths
@@ -19,7 +21,7 @@ sram_paths = python3 scripts/sram_paths.py --timer "$(SRAM_PATHS_TIMER)" --netli
 
 sram-paths: $(SRAM_PATHS_PARASITICS)/.made $(REL12_SRC)/.made
 	mkdir -p $(SRAM_PATHS_DIR)
-	$(sram_paths) --work $(SRAM_PATHS_DIR) --rst $(SRAM_PATHS_DIR)/sram_paths.rst \
+	$(sram_paths) --work $(SRAM_PATHS_DIR) --rst $(SRAM_PATHS_DIR)/sram_paths.rst --corners $(SRAM_PATHS_CORNERS) \
 	    --views 1.1 $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) "$(KIT_SRAM_LIBERTY)" \
 	    --views 1.2 $(REL12_FUNC_SDC) $(REL12_SHIFT_SDC) "$(CORNER_SRAM_LIBERTY)" > $(SRAM_PATHS_DIR)/result.txt; \
 	    status=$$?; cat $(SRAM_PATHS_DIR)/result.txt; exit $$status
