@@ -56,10 +56,15 @@ def measure(args):
     started = time.time()
     result = {"macro": args.macro, "corner": CORNER, "netlist": str(args.netlist), "full": args.full,
               "clock_slew_ns": CLOCK_SLEW, "loads_pf": characterize.DOUT_LOADS}
-    with ThreadPoolExecutor(max_workers=1) as pool:
-        read = characterize.read_grid(setup, pool, [CLOCK_SLEW])
-    result["read"] = {edge: read[edge]["delay"][0] for edge in ("rise", "fall")}
-    result["read_minutes"] = round((time.time() - started) / 60, 1)
+    previous = json.loads(args.out.read_text()) if args.out.exists() else {}
+    if args.keep_read and previous.get("netlist") == str(args.netlist) and "read" in previous:
+        # the read bench of this netlist has run before (72 minutes on the full netlist)
+        result["read"], result["read_minutes"] = previous["read"], previous.get("read_minutes")
+    else:
+        with ThreadPoolExecutor(max_workers=1) as pool:
+            read = characterize.read_grid(setup, pool, [CLOCK_SLEW])
+        result["read"] = {edge: read[edge]["delay"][0] for edge in ("rise", "fall")}
+        result["read_minutes"] = round((time.time() - started) / 60, 1)
     args.out.write_text(json.dumps(result, indent=1) + "\n")
     if args.setup_at:
         # pass or fail of the setup trial at given offsets, side by side: a check of the bound
@@ -67,7 +72,9 @@ def measure(args):
         begun = time.time()
         with ThreadPoolExecutor(max_workers=len(args.setup_at)) as pool:
             outcome = list(pool.map(lambda x: characterize.trial(setup, "addr0", "setup", x), args.setup_at))
-        result["addr0_setup_trials"] = {f"{x:.4f}": passed for x, passed in zip(args.setup_at, outcome)}
+        trials = dict(previous.get("addr0_setup_trials", {})) if args.keep_read else {}
+        trials.update({f"{x:.4f}": passed for x, passed in zip(args.setup_at, outcome)})
+        result["addr0_setup_trials"] = dict(sorted(trials.items(), key=lambda item: float(item[0])))
         result["setup_minutes"] = round((time.time() - begun) / 60, 1)
     elif not args.no_setup:
         begun = time.time()
@@ -135,6 +142,8 @@ def main():
     m.add_argument("--jobs", type=int, default=6)
     m.add_argument("--no-setup", action="store_true")
     m.add_argument("--setup-at", type=float, nargs="+", help="setup trials at these offsets in place of a search")
+    m.add_argument("--keep-read", action="store_true",
+                   help="take the read figures and earlier setup trials of this netlist from --out")
     m.add_argument("--timeout-minutes", type=int, default=60, help="for one ngspice run")
     m.add_argument("--setup-bracket", type=float, nargs=2, default=(-1.0, 0.5), metavar=("FAIL", "PASS"))
     c = sub.add_parser("compare")

@@ -80,11 +80,11 @@ REDUCTION_JOBS ?= 6
 REDUCTION_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
 REDUCTION_FULL = sram/reduction/$(REDUCTION_MACRO)_full_ss.json
 KIT_SRAM_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice
-REDUCTION_SETUP_AT = -0.31 -0.29
+REDUCTION_SETUP_AT = -0.29 -0.27 -0.24 -0.20
 
 sram-reduction-full:
 	python3 sram/reduction.py measure $(REDUCTION_MACRO) --netlist $(KIT_SRAM_SPICE)/$(REDUCTION_MACRO).spice --full \
-	    --work $(REDUCTION_DIR)/full/$(REDUCTION_MACRO) --out $(REDUCTION_FULL) --timeout-minutes 240 \
+	    --work $(REDUCTION_DIR)/full/$(REDUCTION_MACRO) --out $(REDUCTION_FULL) --timeout-minutes 240 --keep-read \
 	    --setup-at $(REDUCTION_SETUP_AT)
 
 $(REDUCTION_DIR)/%_reduced_ss.json: $(call sums,sram/reduction.py sram/characterize.py sram/benches.py sram/spice.py sram/devices.py sram/reduce.py)
