@@ -22,16 +22,51 @@ rel12-sources: $(REL12_SRC)/.made
 SRAM_CORNER_VIEWS = sram/lib
 sram_corner_libs = $(foreach macro,$(SRAM_MACROS),$(SRAM_CORNER_VIEWS)/$(macro)_$(1).lib)
 
-# The layout of release 1.1 stands as that of 1.2 until an ECO is added. Its files are copied,
-# not linked, because the later steps write their views beside them.
+# The ECO of release 1.2 on the routed layout of release 1.1, by the stages of the 1.1 ECO: no
+# gate of the netlist changes (an empty plan), and the sizes and buffers come from the edits.
+# The stages time the SRAMs with their ss views beside the ss cells.
+REL12_ECO_DIR = $(REL12_DIR)/eco
+REL12_ECO_PLAN = flow/rel12_plan.tcl
+REL12_ECO_EDITS = flow/eco_12_read.tcl
+REL12_ECO_ENV = BACKEND_DIR=$(REL12_ECO_DIR) FUNC_SDC=$(REL12_FUNC_SDC) SHIFT_SDC=$(REL12_SHIFT_SDC) \
+    ECO_START=$(ECO_FINAL).odb ECO_PLAN=$(REL12_ECO_PLAN) ECO_PREFIX=eco12_ ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+    ECO_EDITS="$(REL12_ECO_EDITS)" SRAM_LIBS="$(call sram_corner_libs,ss_100C_1v60)"
+REL12_ECO_INPUTS = $(filter-out $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),$(ECO_INPUTS)) $(REL12_FUNC_SDC) $(REL12_SHIFT_SDC) \
+    flow/rel12.mk $(call sram_corner_libs,ss_100C_1v60)
+REL12_ECO_FINAL = $(REL12_ECO_DIR)/final/$(DESIGN_TOP)
+REL12_LOGS = $(REL12_DIR)/logs
+rel12_logged = mkdir -p $(REL12_LOGS) && { $(2); } > $(REL12_LOGS)/$(1).log 2>&1 || { tail -n 40 $(REL12_LOGS)/$(1).log; exit 1; }
+
+$(REL12_ECO_DIR)/1_patched.odb $(REL12_ECO_DIR)/eco_route.def $(REL12_ECO_FINAL).def: FLOW_THREADS = $(BACKEND_THREADS)
+$(REL12_ECO_DIR)/1_patched.odb: $(ECO_FINAL).def $(REL12_SRC)/.made \
+        $(call sums,$(REL12_ECO_PLAN) flow/eco_patch.tcl $(REL12_ECO_EDITS) $(REL12_ECO_INPUTS))
+	$(call rel12_logged,eco_patch,$(REL12_ECO_ENV) $(PLACE_ROUTE) flow/eco_patch.tcl)
+	sed -n '/^cells added/,$$p' $(REL12_ECO_DIR)/reports/eco_patch.txt
+$(REL12_ECO_DIR)/eco_route.def: $(REL12_ECO_DIR)/1_patched.odb $(call sums,flow/eco_route.tcl $(REL12_ECO_INPUTS))
+	$(call rel12_logged,eco_route,$(REL12_ECO_ENV) $(PLACE_ROUTE) flow/eco_route.tcl)
+$(REL12_ECO_DIR)/2_routed.def: $(REL12_ECO_DIR)/eco_route.def $(call sums,scripts/def_splice.py)
+	python3 scripts/def_splice.py --into $(REL12_ECO_DIR)/1_patched.def --wires $< --nets $(REL12_ECO_DIR)/eco_nets.txt --out $@
+$(REL12_ECO_FINAL).def: $(REL12_ECO_DIR)/2_routed.def $(call sums,flow/eco_finish.tcl $(REL12_ECO_INPUTS))
+	$(call rel12_logged,eco_finish,$(REL12_ECO_ENV) $(PLACE_ROUTE) flow/eco_finish.tcl)
+	cat $(REL12_ECO_DIR)/reports/final_checks.txt
+$(REL12_ECO_FINAL).gds: $(REL12_ECO_FINAL).def $(call sums,scripts/stream_gds.py)
+	$(call rel12_logged,gds,$(PYTHON_EXE) scripts/stream_gds.py --def $(REL12_ECO_FINAL).def --tech $(GDS_TECH) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN_TOP) --out $@)
+
+rel12-eco: $(REL12_ECO_FINAL).def $(REL12_ECO_FINAL).gds
+
+.PHONY: rel12-eco
+
+# The layout of the 1.2 ECO is copied, not linked, to that of release 1.2, because the later
+# steps write their views beside it.
 # A make of the later steps sets BACKEND_DIR to this layout, so the rule stands only outside it.
 REL12_FINAL = $(REL12_DIR)/final/$(DESIGN_TOP)
 ifneq ($(abspath $(FINAL_DEF)),$(abspath $(REL12_FINAL).def))
-$(REL12_FINAL).def: $(ECO_FINAL).def $(ECO_FINAL).gds
+$(REL12_FINAL).def: $(REL12_ECO_FINAL).def $(REL12_ECO_FINAL).gds
 	rm -rf $(REL12_DIR)/final $(REL12_DIR)/handoff $(REL12_DIR)/reports/handoff
 	mkdir -p $(dir $@)
-	cp $(ECO_FINAL).odb $(ECO_FINAL).v $(ECO_FINAL).gds $(dir $@)
-	cp $(ECO_FINAL).def $@
+	cp $(REL12_ECO_FINAL).odb $(REL12_ECO_FINAL).v $(REL12_ECO_FINAL).gds $(dir $@)
+	cp $(REL12_ECO_FINAL).def $@
 endif
 
 # a missing view stops the steps that read it

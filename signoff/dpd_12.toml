@@ -6,23 +6,25 @@ patience = 3
 [vars]
 sram_lib = "sram/lib"
 
+# the netlist of release 1.1, which the ECO of 1.2 only buffers
 [files]
 synth = "build/eco/synth/dpd_top.v"
-def = "build/eco/final/dpd_top.def"
-gds = "build/eco/final/dpd_top.gds"
+def = "build/rel12/final/dpd_top.def"
+gds = "build/rel12/final/dpd_top.gds"
 
-# Release 1.2 changes the timing views and constraints alone, and stands on the routed layout of
-# release 1.1 until an ECO is added.
+# Release 1.2 changes the timing views and constraints, and buffers two read data nets of the
+# weights SRAM by an ECO on the routed layout of release 1.1 (flow/eco_12_read.tcl).
 [frozen]
 start = "build/eco/final/dpd_top.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["met5", "via4"]
-reason = "release 1.2 times the layout of release 1.1 with the SRAM views of each corner and edits nothing, so its cells, pins, clock trees and supply grid above met4 are those of 1.1"
+reason = "the ECO of release 1.2 adds two buffers on free sites and reroutes only the two nets that they split, so the cells, pins and clock trees of release 1.1 and its supply grid above met4 stay as they were"
 
-# no edits while no ECO exists
+# Bounds from the ECO's edits before it ran: a buf_4 at each of two SRAM output pins, which
+# splits each pin's net in two, so two cells and four nets
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_removed"
@@ -38,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 4
 
 [[mode]]
 name = "func"
