@@ -16,11 +16,14 @@ $(SRAM_BUILD)/reduced/%.sp: $(call sums,sram/reduce.py)
 
 sram-reduced: $(patsubst %,$(SRAM_BUILD)/reduced/%.sp,$(SRAM_MACROS))
 
-# one macro at one corner, about an hour on six cores: make sram-char SRAM_MACRO=... SRAM_CORNER=...
+# one macro at one corner, one to three hours on six cores: make sram-char SRAM_MACRO=... SRAM_CORNER=...
+# At ff (each bench about 3.5 minutes) the searches start round the edges found at tt.
 SRAM_JOBS ?= 6
+SRAM_NEAR_ff_n40C_1v95 = tt_025C_1v80
 sram-char:
 	python3 sram/characterize.py $(SRAM_MACRO) $(SRAM_CORNER) --work $(SRAM_BUILD)/char/$(SRAM_MACRO)/$(SRAM_CORNER) \
-	    --out sram/results/$(SRAM_MACRO)_$(SRAM_CORNER).json --jobs $(SRAM_JOBS)
+	    --out sram/results/$(SRAM_MACRO)_$(SRAM_CORNER).json --jobs $(SRAM_JOBS) \
+	    $(if $(SRAM_NEAR_$(SRAM_CORNER)),--near sram/results/$(SRAM_MACRO)_$(SRAM_NEAR_$(SRAM_CORNER)).json)
 	python3 sram/liberty.py sram/results/$(SRAM_MACRO)_$(SRAM_CORNER).json --out sram/lib/$(SRAM_MACRO)_$(SRAM_CORNER).lib
 
 # every macro at every corner, one after the other (hours)
@@ -80,7 +83,7 @@ REDUCTION_JOBS ?= 6
 REDUCTION_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
 REDUCTION_FULL = sram/reduction/$(REDUCTION_MACRO)_full_ss.json
 KIT_SRAM_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice
-REDUCTION_SETUP_AT = -0.29 -0.27 -0.24 -0.20
+REDUCTION_SETUP_AT = -0.29 -0.285 -0.28 -0.275 -0.27 -0.24 -0.20
 
 sram-reduction-full:
 	python3 sram/reduction.py measure $(REDUCTION_MACRO) --netlist $(KIT_SRAM_SPICE)/$(REDUCTION_MACRO).spice --full \
