@@ -329,8 +329,17 @@ def bisect(setup, pool, searches, resolution=RESOLUTION):
     return {key: (brackets[key][1], "") if key in brackets else (None, notes[key]) for key, *_ in searches}
 
 
-def searches(setup, pool):
-    """Setup and hold of every port 0 input, clock period and pulse widths, side by side."""
+# Span of a search started near another corner's edge (--near): setup, hold and pulse widths,
+# and the period, which moves most between corners.
+NEAR_SPAN = {"constraint": 0.25, "period": 1.0}
+
+
+def searches(setup, pool, near=None):
+    """Setup and hold of every port 0 input, clock period and pulse widths, side by side.
+
+    With near (another corner's results of the same macro), each search starts from a
+    bracket of NEAR_SPAN round that corner's edge, inside the full range; a search whose
+    bracket holds no boundary there is run again over the full range."""
     bench_period = BENCH_PERIOD[setup.corner]
     half = bench_period / 2
     runs = []
@@ -347,7 +356,23 @@ def searches(setup, pool):
         (("clock", "low"), lambda x: trial(setup, "low", "", 0.0, high=half, low=x, name=f"low_{x:.4f}"),
          0.3, half),
     ]
-    found = bisect(setup, pool, runs)
+    if near is None:
+        found = bisect(setup, pool, runs)
+    else:
+        narrow = []
+        for key, func, fail, good in runs:
+            group, check = key
+            entry = (near["clock"] if group == "clock" else near["constraints"][group])[check]
+            span = NEAR_SPAN["period" if check == "period" else "constraint"]
+            if entry["edge"] is None:
+                narrow.append((key, func, fail, good))
+                continue
+            # fail and good are the ends of the full range, fail the lower one
+            narrow.append((key, func, round(max(fail, entry["edge"] - span), 4), round(min(good, entry["edge"] + span), 4)))
+        found = bisect(setup, pool, narrow)
+        again = [run for run in runs if found[run[0]][0] is None]
+        if again:
+            found.update(bisect(setup, pool, again))
     result = {"constraints": {}, "clock": {}}
     for (group, key), (edge, note) in found.items():
         value = None if edge is None else round(edge + MARGIN, 4)
@@ -406,6 +431,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--steps", default="caps,read,search,reverse")
+    parser.add_argument("--near", type=Path, help="results of another corner whose edges start the searches")
     args = parser.parse_args()
 
     setup = Setup(args.macro, args.corner, args.work)
@@ -428,7 +454,10 @@ def main():
             elif step == "read":
                 result["read"] = read_grid(setup, pool)
             elif step == "search":
-                result.update(searches(setup, pool))
+                near = json.loads(args.near.read_text()) if args.near else None
+                result.update(searches(setup, pool, near))
+                if args.near:
+                    result["searched_near"] = str(args.near)
             elif step == "reverse":
                 result["reverse"] = reverse_searches(setup, pool, result["constraints"])
             else:
