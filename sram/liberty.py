@@ -65,11 +65,21 @@ FORWARD_EDGE = {
 }
 
 
+def both_ends_pass(entry):
+    """A search whose two ends both passed: the trial passes over the whole span."""
+    note = entry.get("note", "")
+    return entry["value"] is None and note.startswith("ends do not bracket") and note.count(" passes") == 2
+
+
 def edge_values(result, pin, kind):
     forward = result["constraints"][pin][kind]["value"]
     if pin not in FORWARD_EDGE:
         return {"rise": forward, "fall": forward}
     other = result["reverse"][pin][kind]["value"]
+    if other is None and both_ends_pass(result["reverse"][pin][kind]):
+        # the reverse trial passed at both ends of its search, which lie 0.3 ns either side of
+        # the first edge: the other edge needs no more than the first one, which stands for it
+        other = forward
     first = FORWARD_EDGE[pin][0 if kind == "setup" else 1]
     return {first: forward, ("fall" if first == "rise" else "rise"): other}
 
@@ -283,7 +293,7 @@ def main():
     for group in ("constraints", "reverse"):
         for pin, checks in result[group].items():
             for kind, entry in checks.items():
-                if entry["value"] is None:
+                if entry["value"] is None and not (group == "reverse" and both_ends_pass(entry)):
                     sys.exit(f"{args.results}: {pin} {kind} ({group}) has no value ({entry['note']})")
     for key, entry in result["clock"].items():
         if entry["value"] is None:

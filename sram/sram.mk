@@ -33,7 +33,7 @@ sram-characterize:
 	done; done
 
 # each view parses in the timer without a warning and in synthesis, and holds its port 0 arcs
-sram_check = mkdir -p $(SRAM_BUILD)/check && log=$(SRAM_BUILD)/check/$(notdir $(1)).log \
+sram_check = mkdir -p $(SRAM_BUILD)/check && log=$(SRAM_BUILD)/check/$$(basename $(1)).log \
 	    && LIB_FILE=$(1) LIB_MACRO=$(2) LIB_CORNER=$(3) sta -no_splash -exit sram/check_lib.tcl > $$log 2>&1; \
 	    status=$$?; cat $$log; test $$status -eq 0 && ! grep -qE '^(Warning|Error)' $$log \
 	    && yosys -q -p "read_liberty -lib $(1)" && echo "PASS  $(1) in synthesis"
