@@ -1,60 +1,20 @@
-SRAM paths of release 1.2
-=========================
+SRAM path classes 1.2
+=====================
 
-Release 1.2 times the routed layout of release 1.1 with SRAM Liberty
-characterized at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and drops the
-10% derate that the typical-only view needed (eco/1.2/sram_views.sdc.patch).
-The SRAMs then take the 5% on-chip variation of the cells. The views of each
-corner had not been committed under sram/lib when these runs were made, so
-every 1.2 figure below comes from placeholder copies of the kit's typical
-view at all three corners, made by hand in build/rel12/placeholders and never
-committed. Those figures show that the set-up runs end to end. They say
-nothing about the SRAMs at ss or ff.
+Every class of SRAM path of the block, timed at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 in both modes, one timer session for each corner and mode
+(scripts/sram_paths.py, OpenSTA, propagated clocks, the SPEF that sign-off
+extracted from the same layout). The classes: dout0 to the read registers
+(setup), setup and hold at the macro inputs, clk0 high and low time, clk0
+period. Set 1.1 is the kit's typical view under the 1.1 constraints with
+their 10% SRAM derate; set 1.2 is the views of each corner (run record SRAM
+characterization) under the 1.2 constraints, which drop that derate and keep
+the 5% on-chip variation of the cells (eco/1.2/sram_views.sdc.patch).
 
-Sign-off of the 1.2 timing
---------------------------
+Before the ECO: the layout of release 1.1
+-----------------------------------------
 
-The configuration was read with ``signoff validate signoff/dpd_12.toml``
-(valid) and timed with the placeholders on three cores:
-
-.. code-block:: text
-
-   signoff run signoff/dpd_12.toml -D sram_lib=build/rel12/placeholders -j 3 \
-       --only lock,corners,slack,electrical,sdc,constrained,exceptions --out build/signoff/rel12-timing
-   PASS  lock, electrical, slack, corners, exceptions, constrained
-   FAIL  sdc  23 of 25 items passed
-         fail derate/func: u_capture.u_ubank0.u_macro, ... and 6 more: derated 5%,
-              with a typical view only (at least 10% each way)
-         fail derate/shift: the same
-         note: the design's flow.sdc names build/eco/src/constraints/func.sdc, which the
-               main [[mode]] does not list
-   figures: setup_slack_ns=0.28044 hold_slack_ns=0.030464
-   SIGNOFF FAIL dpd_12 (20.5 minutes)
-
-The sdc check fails because the placeholders are one typical view at every
-corner, which sign-off recognizes and holds to the 10% derate that release
-1.2 removed. The slack check notes the same ("the timing views are typical
-only"). The failure is expected with placeholders and must go once the
-views of each corner are in sram/lib. The note on flow.sdc comes from
-eco/design.json, which release 1.2 shares with 1.1 and whose SDC entry names
-the 1.1 constraints.
-
-SRAM path classes
------------------
-
-``make sram-paths`` timed each class in one timer session for each corner
-and mode, on the final netlist of 1.1 and the SPEF that
-``signoff run signoff/dpd_eco.toml --only parasitics`` extracted from the
-same layout (8 minutes). Set 1.1 is the kit's typical view under the 1.1
-constraints with their 10% SRAM derate. Set 1.2 is the placeholder views
-under the 1.2 constraints. The twelve sessions took 6 minutes on three
-cores, and all 72 classes passed.
-
-The 1.1 figures at ss in the functional mode equal those of the sign-off run
-of release 1.1 on the same paths: read +3.2216 ns, setup at csb0 +2.2334 ns,
-hold at din0[3] +1.1032 ns and clk0 low time +4.4006 ns. The read class of
-set 1.2 at tt and ff equals the setup slack that the sign-off run above
-reports at those corners (+3.9411 and +4.2844 ns).
+``make sram-paths`` (72 classes in 12 sessions, one failed):
 
 .. written by make sram-paths from scripts/sram_paths.py
 
@@ -73,319 +33,577 @@ reports at those corners (+3.9411 and +4.2844 ns).
      - ss_100C_1v60
      - +3.222
      - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[2]$_DFF_P_/D``
-     - +3.241
-     - as 1.1
+     - -0.380
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[6]$_DFF_P_/D``
    * - dout0 to the read registers, setup
      - func
      - tt_025C_1v80
      - +3.921
      - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[2]$_DFF_P_/D``
-     - +3.941
-     - as 1.1
+     - +1.646
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[6]$_DFF_P_/D``
    * - dout0 to the read registers, setup
      - func
      - ff_n40C_1v95
      - +4.265
      - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[2]$_DFF_P_/D``
-     - +4.284
-     - as 1.1
+     - +2.601
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[6]$_DFF_P_/D``
    * - dout0 to the read registers, setup
      - shift
      - ss_100C_1v60
      - +17.922
      - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[2]$_DFF_P_/D``
-     - +17.942
-     - as 1.1
+     - +14.320
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[6]$_DFF_P_/D``
    * - dout0 to the read registers, setup
      - shift
      - tt_025C_1v80
      - +18.502
      - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[2]$_DFF_P_/D``
-     - +18.521
-     - as 1.1
+     - +16.227
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[6]$_DFF_P_/D``
    * - dout0 to the read registers, setup
      - shift
      - ff_n40C_1v95
      - +18.782
      - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[2]$_DFF_P_/D``
-     - +18.802
-     - as 1.1
+     - +17.119
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[6]$_DFF_P_/D``
    * - setup at the macro inputs
      - func
      - ss_100C_1v60
      - +2.233
      - ``u_ctrl.phase_q[0]$_DFF_PP0_ to u_capture.u_ybank1.u_macro/csb0``
-     - +2.233
+     - +2.564
      - as 1.1
    * - setup at the macro inputs
      - func
      - tt_025C_1v80
      - +6.551
      - ``u_ctrl.phase_q[0]$_DFF_PP0_ to u_capture.u_ybank1.u_macro/csb0``
-     - +6.551
+     - +6.797
      - as 1.1
    * - setup at the macro inputs
      - func
      - ff_n40C_1v95
      - +8.125
      - ``u_ctrl.phase_q[0]$_DFF_PP0_ to u_capture.u_ybank1.u_macro/csb0``
-     - +8.125
+     - +8.351
      - as 1.1
    * - setup at the macro inputs
      - shift
      - ss_100C_1v60
      - +31.924
      - ``u_weights.cycle_q[2]$_DFF_PP0_ to u_weights.u_wsram.u_macro/din0[14]``
-     - +31.924
+     - +32.285
      - as 1.1
    * - setup at the macro inputs
      - shift
      - tt_025C_1v80
      - +35.815
      - ``u_weights.cycle_q[2]$_DFF_PP0_ to u_weights.u_wsram.u_macro/din0[14]``
-     - +35.815
+     - +36.074
      - as 1.1
    * - setup at the macro inputs
      - shift
      - ff_n40C_1v95
      - +37.230
      - ``u_weights.state_q[2]$_DFF_PP0_ to u_weights.u_wsram.u_macro/din0[14]``
-     - +37.230
-     - as 1.1
+     - +37.309
+     - ``u_ctrl.capture_en_q$_DFF_PP0_ to u_capture.u_ybank0.u_macro/addr0[6]``
    * - hold at the macro inputs
      - func
      - ss_100C_1v60
      - +1.103
      - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank2.u_macro/din0[3]``
-     - +1.103
+     - +0.735
      - as 1.1
    * - hold at the macro inputs
      - func
      - tt_025C_1v80
      - +0.583
      - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank3.u_macro/din0[3]``
-     - +0.583
+     - +0.297
      - as 1.1
    * - hold at the macro inputs
      - func
      - ff_n40C_1v95
      - +0.381
      - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank3.u_macro/din0[3]``
-     - +0.381
+     - +0.125
      - as 1.1
    * - hold at the macro inputs
      - shift
      - ss_100C_1v60
      - +1.103
      - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank2.u_macro/din0[3]``
-     - +1.103
+     - +0.735
      - as 1.1
    * - hold at the macro inputs
      - shift
      - tt_025C_1v80
      - +0.583
      - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank3.u_macro/din0[3]``
-     - +0.583
+     - +0.297
      - as 1.1
    * - hold at the macro inputs
      - shift
      - ff_n40C_1v95
      - +0.381
      - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank3.u_macro/din0[3]``
-     - +0.381
+     - +0.125
      - as 1.1
    * - clk0 high time
      - func
      - ss_100C_1v60
      - +4.674
      - ``u_capture.u_ubank2.u_macro/clk0 (core_clk)``
-     - +4.674
+     - +4.204
      - as 1.1
    * - clk0 high time
      - func
      - tt_025C_1v80
      - +4.653
      - ``u_capture.u_ubank2.u_macro/clk0 (core_clk)``
-     - +4.653
+     - +4.778
      - as 1.1
    * - clk0 high time
      - func
      - ff_n40C_1v95
      - +4.604
      - ``u_capture.u_ubank2.u_macro/clk0 (core_clk)``
-     - +4.604
+     - +4.902
      - as 1.1
    * - clk0 high time
      - shift
      - ss_100C_1v60
      - +18.861
      - ``u_capture.u_ubank2.u_macro/clk0 (scan_clk)``
-     - +18.861
+     - +18.391
      - as 1.1
    * - clk0 high time
      - shift
      - tt_025C_1v80
      - +18.968
      - ``u_capture.u_ubank2.u_macro/clk0 (scan_clk)``
-     - +18.968
+     - +19.094
      - as 1.1
    * - clk0 high time
      - shift
      - ff_n40C_1v95
      - +18.981
      - ``u_capture.u_ubank2.u_macro/clk0 (scan_clk)``
-     - +18.981
+     - +19.278
      - as 1.1
    * - clk0 low time
      - func
      - ss_100C_1v60
      - +4.401
      - ``u_capture.u_ybank2.u_macro/clk0 (core_clk)``
-     - +4.401
-     - as 1.1
+     - +2.117
+     - ``u_weights.u_wsram.u_macro/clk0 (core_clk)``
    * - clk0 low time
      - func
      - tt_025C_1v80
      - +4.456
      - ``u_capture.u_ybank2.u_macro/clk0 (core_clk)``
-     - +4.456
-     - as 1.1
+     - +3.430
+     - ``u_weights.u_wsram.u_macro/clk0 (core_clk)``
    * - clk0 low time
      - func
      - ff_n40C_1v95
      - +4.513
      - ``u_capture.u_ybank2.u_macro/clk0 (core_clk)``
-     - +4.513
-     - as 1.1
+     - +4.033
+     - ``u_weights.u_wsram.u_macro/clk0 (core_clk)``
    * - clk0 low time
      - shift
      - ss_100C_1v60
      - +19.104
      - ``u_capture.u_ybank2.u_macro/clk0 (scan_clk)``
-     - +19.104
-     - as 1.1
+     - +16.822
+     - ``u_weights.u_wsram.u_macro/clk0 (scan_clk)``
    * - clk0 low time
      - shift
      - tt_025C_1v80
      - +19.038
      - ``u_capture.u_ybank2.u_macro/clk0 (scan_clk)``
-     - +19.038
-     - as 1.1
+     - +18.012
+     - ``u_weights.u_wsram.u_macro/clk0 (scan_clk)``
    * - clk0 low time
      - shift
      - ff_n40C_1v95
      - +19.031
      - ``u_capture.u_ybank2.u_macro/clk0 (scan_clk)``
-     - +19.031
-     - as 1.1
+     - +18.550
+     - ``u_weights.u_wsram.u_macro/clk0 (scan_clk)``
    * - clk0 minimum period
      - func
      - ss_100C_1v60
      - +9.155
      - ``u_capture.u_ubank0.u_macro/clk0``
-     - +9.155
-     - as 1.1
+     - +4.599
+     - ``u_weights.u_wsram.u_macro/clk0``
    * - clk0 minimum period
      - func
      - tt_025C_1v80
      - +9.155
      - ``u_capture.u_ubank0.u_macro/clk0``
-     - +9.155
-     - as 1.1
+     - +7.187
+     - ``u_weights.u_wsram.u_macro/clk0``
    * - clk0 minimum period
      - func
      - ff_n40C_1v95
      - +9.155
      - ``u_capture.u_ubank0.u_macro/clk0``
-     - +9.155
+     - +8.273
      - as 1.1
    * - clk0 minimum period
      - shift
      - ss_100C_1v60
      - +38.044
      - ``u_capture.u_ubank0.u_macro/clk0``
-     - +38.044
-     - as 1.1
+     - +33.488
+     - ``u_weights.u_wsram.u_macro/clk0``
    * - clk0 minimum period
      - shift
      - tt_025C_1v80
      - +38.044
      - ``u_capture.u_ubank0.u_macro/clk0``
-     - +38.044
-     - as 1.1
+     - +36.076
+     - ``u_weights.u_wsram.u_macro/clk0``
    * - clk0 minimum period
      - shift
      - ff_n40C_1v95
      - +38.044
      - ``u_capture.u_ubank0.u_macro/clk0``
-     - +38.044
+     - +37.162
      - as 1.1
 
-With the placeholders only the read class moves, by about 20 ps at every
-corner, since the clk0 to dout0 delay loses half of its derate. Setup and hold
-at the macro inputs do not move, because the derate acts on cell delays and
-not on the SRAMs' setup and hold values. The width and period of clk0 do
-not move either, since the clock tree holds no SRAM. The class with the
-least margin is hold at the macro inputs at ff (+0.381 ns, from
-u_fifo.rd_data_q[3] to din0[3] of a capture bank), and the read class is the
-tightest setup class at ss (+3.241 ns). The real views will move these two
-first, because their fast-corner hold values and slow-corner read delay are
-what the typical view stood in for.
-
-Bad case
---------
-
-``make sram-paths-bad`` adds 6.0 ns to every clk0 to dout0 table of the ss
-placeholders, more than the half period that a read has after the falling
-edge of clk0, and times the functional mode at ss alone. The read class
-misses and the others keep their figures, and the target passes only because
-the summary fails:
+The one miss is the read of the weights SRAM at ss in the functional mode:
+u_weights.u_wsram.u_macro/dout0[6] to read_data_q[6], -0.380 ns. The read
+launches on the falling edge of clk0 and is taken at the next rising edge,
+half a period later. On that path:
 
 .. code-block:: text
 
-   FAIL  read func ss_100C_1v60 1.2: slack -3.0587 ns, u_weights.u_wsram.u_macro to
-         u_weights.u_wsram.read_data_q[2]$_DFF_P_/D
-   PASS  input_setup func ss_100C_1v60 1.2: slack +2.2334 ns
-   PASS  input_hold func ss_100C_1v60 1.2: slack +1.1032 ns
-   PASS  high, low, period func ss_100C_1v60 1.2: +4.6742, +4.4006, +9.1550 ns
+   clk0 of the macro (falling edge, tree latency 3.540 ns)      9.095
+   dout0[6] 3.687 ns, 23 fF, slew 1.97 ns                      12.782
+   rebuffer29140 clkinv_8 0.829 ns (input slew 1.48 ns)        13.611
+   rebuffer29141 inv_6 0.289 ns                                13.973 arrival
+   read_data_q[6] clock 2.984 ns, uncertainty 0.350,
+   pessimism +0.114, setup 0.265                               13.594 required
+   slack                                                       -0.380
 
-The first version of the summary found no minimum-period check in any
-session, because the period report had been captured into a variable and
-came out empty. It failed all twelve sessions with "0 period checks for 9
-macros", and the reports are now appended to a file of their own.
+Cause: the repair of release 1.0, which timed the kit's typical view (a 5 ps
+output edge), put a clkinv_8 (20.4 fF) beside the pin to drive the 540 um
+wire to the read registers. With the simulated views the macro's output
+slows with its load (2.97 ns at 6 fF on dout0[5], which drives a clkinv_2,
+against 3.69 ns at 23 fF), and the inverter then switches on a 1.5 ns edge.
+dout0[2] (a clkinv_4) met setup by 0.012 ns; every other read path of the
+nine macros had 0.16 ns or more. Against the kit's view the same paths had
++3.22 ns: the kit's 0.383 ns read hid 3 ns.
 
-Hand-off views
+The ECO of 1.2
 --------------
 
-``make rel12-handoff`` built the views of 1.2 from the placeholders into
-build/rel12/handoff and ran the model check on them. Every model passed
-(largest difference 12.0 ps, shift at ss, against a tolerance of 20 ps), and
-the chip SDC of both modes read back at ss and ff with no difference. These
-views were not copied to handoff/1.2, which stays empty until the views of
-each corner land. The views of 1.0, and the views and model check of 1.1,
-were built again with the changed flow/views.tcl and scripts/model_check.tcl.
-The views came out byte for byte equal to handoff/ and handoff/1.1, and the
-model check of 1.1 passed.
+``make rel12-eco`` runs the stages of the 1.1 ECO (flow/eco_patch.tcl,
+flow/eco_route.tcl, flow/eco_finish.tcl) on the routed database of release
+1.1, with an empty netlist plan (flow/rel12_plan.tcl) and one edit
+(flow/eco_12_read.tcl): a buf_4 (2.4 fF) at the pin of dout0[6] and of dout0[2]
+of the weights SRAM, inserted by insert_buffer below the macro and legalized
+with every released cell locked. Goals in signoff/dpd_12.toml, set from the
+edit before the run: at most two cells added, none removed, resized or moved,
+four nets rerouted, and [frozen] against the 1.1 final DEF.
 
-Open and unchecked
-------------------
+.. code-block:: text
 
-- No view of any corner was available, so no 1.2 figure here stands for the
-  SRAMs at ss or ff, and the sdc check of dpd_12 fails on the placeholders.
-- No whole run of signoff/dpd_12.toml was made. Its rebuilt check needs
-  handoff/1.2, and its record check needs rows of dpd_12 in
-  runs/signoff.csv.
-- The width of clk0 is taken from the clock arrivals at the pin with both
-  edges early or both late, because the timer's pulse-width report leaves
-  out core_clk (path exceptions start from it). On-chip variation between
-  the two edges of one clock and clock uncertainty are not counted there.
-- The read class ends at registers only. In this netlist every one of the
-  429 endpoints in the fanout of dout0 is a register.
-- The port sheet, clock report and chip SDC read-back of 1.2 read the typical
-  SRAM view at ss and ff, as in 1.1, so a port path into or out of an SRAM
-  is timed there with that view.
-- The own checks of 1.2 repeat those of 1.1 on the same layout.
-- Renaming the 1.1 hand-off target changed flow/eco.mk, which the ECO's
-  stages sum, so the ECO of 1.1 ran again. Its patched, routed and final DEF
-  and the final netlist came out byte for byte equal, and its GDS was
-  written again.
+   cells new to the released layout 2
+     eco12_read22 sky130_fd_sc_hd__buf_4
+     eco12_read61 sky130_fd_sc_hd__buf_4
+   released fill under new cells 4, new fill 11
+   router markers 0, antenna violations 0, wiring faults 0, unplaced instances 0
+
+After the ECO: the layout of release 1.2
+----------------------------------------
+
+``make sram-paths-1.2``, the views of each corner on the ECO's layout and
+sign-off's extraction of it:
+
+.. written by make sram-paths from scripts/sram_paths.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Mode
+     - Corner
+     - Slack, 1.2 (ns)
+     - Worst path, 1.2
+   * - dout0 to the read registers, setup
+     - func
+     - ss_100C_1v60
+     - +0.164
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[8]$_DFF_P_/D``
+   * - dout0 to the read registers, setup
+     - func
+     - tt_025C_1v80
+     - +1.946
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[8]$_DFF_P_/D``
+   * - dout0 to the read registers, setup
+     - func
+     - ff_n40C_1v95
+     - +2.895
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[8]$_DFF_P_/D``
+   * - dout0 to the read registers, setup
+     - shift
+     - ss_100C_1v60
+     - +14.865
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[8]$_DFF_P_/D``
+   * - dout0 to the read registers, setup
+     - shift
+     - tt_025C_1v80
+     - +16.527
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[8]$_DFF_P_/D``
+   * - dout0 to the read registers, setup
+     - shift
+     - ff_n40C_1v95
+     - +17.413
+     - ``u_weights.u_wsram.u_macro to u_weights.u_wsram.read_data_q[8]$_DFF_P_/D``
+   * - setup at the macro inputs
+     - func
+     - ss_100C_1v60
+     - +2.564
+     - ``u_ctrl.phase_q[0]$_DFF_PP0_ to u_capture.u_ybank1.u_macro/csb0``
+   * - setup at the macro inputs
+     - func
+     - tt_025C_1v80
+     - +6.797
+     - ``u_ctrl.phase_q[0]$_DFF_PP0_ to u_capture.u_ybank1.u_macro/csb0``
+   * - setup at the macro inputs
+     - func
+     - ff_n40C_1v95
+     - +8.351
+     - ``u_ctrl.phase_q[0]$_DFF_PP0_ to u_capture.u_ybank1.u_macro/csb0``
+   * - setup at the macro inputs
+     - shift
+     - ss_100C_1v60
+     - +32.285
+     - ``u_weights.cycle_q[2]$_DFF_PP0_ to u_weights.u_wsram.u_macro/din0[14]``
+   * - setup at the macro inputs
+     - shift
+     - tt_025C_1v80
+     - +36.074
+     - ``u_weights.cycle_q[2]$_DFF_PP0_ to u_weights.u_wsram.u_macro/din0[14]``
+   * - setup at the macro inputs
+     - shift
+     - ff_n40C_1v95
+     - +37.309
+     - ``u_ctrl.capture_en_q$_DFF_PP0_ to u_capture.u_ybank0.u_macro/addr0[6]``
+   * - hold at the macro inputs
+     - func
+     - ss_100C_1v60
+     - +0.735
+     - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank2.u_macro/din0[3]``
+   * - hold at the macro inputs
+     - func
+     - tt_025C_1v80
+     - +0.297
+     - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank3.u_macro/din0[3]``
+   * - hold at the macro inputs
+     - func
+     - ff_n40C_1v95
+     - +0.125
+     - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank3.u_macro/din0[3]``
+   * - hold at the macro inputs
+     - shift
+     - ss_100C_1v60
+     - +0.735
+     - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank2.u_macro/din0[3]``
+   * - hold at the macro inputs
+     - shift
+     - tt_025C_1v80
+     - +0.297
+     - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank3.u_macro/din0[3]``
+   * - hold at the macro inputs
+     - shift
+     - ff_n40C_1v95
+     - +0.125
+     - ``u_fifo.rd_data_q[3]$_DFFE_PP_ to u_capture.u_ybank3.u_macro/din0[3]``
+   * - clk0 high time
+     - func
+     - ss_100C_1v60
+     - +4.204
+     - ``u_capture.u_ubank2.u_macro/clk0 (core_clk)``
+   * - clk0 high time
+     - func
+     - tt_025C_1v80
+     - +4.778
+     - ``u_capture.u_ubank2.u_macro/clk0 (core_clk)``
+   * - clk0 high time
+     - func
+     - ff_n40C_1v95
+     - +4.902
+     - ``u_capture.u_ubank2.u_macro/clk0 (core_clk)``
+   * - clk0 high time
+     - shift
+     - ss_100C_1v60
+     - +18.391
+     - ``u_capture.u_ubank2.u_macro/clk0 (scan_clk)``
+   * - clk0 high time
+     - shift
+     - tt_025C_1v80
+     - +19.094
+     - ``u_capture.u_ubank2.u_macro/clk0 (scan_clk)``
+   * - clk0 high time
+     - shift
+     - ff_n40C_1v95
+     - +19.278
+     - ``u_capture.u_ubank2.u_macro/clk0 (scan_clk)``
+   * - clk0 low time
+     - func
+     - ss_100C_1v60
+     - +2.117
+     - ``u_weights.u_wsram.u_macro/clk0 (core_clk)``
+   * - clk0 low time
+     - func
+     - tt_025C_1v80
+     - +3.430
+     - ``u_weights.u_wsram.u_macro/clk0 (core_clk)``
+   * - clk0 low time
+     - func
+     - ff_n40C_1v95
+     - +4.033
+     - ``u_weights.u_wsram.u_macro/clk0 (core_clk)``
+   * - clk0 low time
+     - shift
+     - ss_100C_1v60
+     - +16.822
+     - ``u_weights.u_wsram.u_macro/clk0 (scan_clk)``
+   * - clk0 low time
+     - shift
+     - tt_025C_1v80
+     - +18.012
+     - ``u_weights.u_wsram.u_macro/clk0 (scan_clk)``
+   * - clk0 low time
+     - shift
+     - ff_n40C_1v95
+     - +18.550
+     - ``u_weights.u_wsram.u_macro/clk0 (scan_clk)``
+   * - clk0 minimum period
+     - func
+     - ss_100C_1v60
+     - +4.599
+     - ``u_weights.u_wsram.u_macro/clk0``
+   * - clk0 minimum period
+     - func
+     - tt_025C_1v80
+     - +7.187
+     - ``u_weights.u_wsram.u_macro/clk0``
+   * - clk0 minimum period
+     - func
+     - ff_n40C_1v95
+     - +8.273
+     - ``u_capture.u_ubank0.u_macro/clk0``
+   * - clk0 minimum period
+     - shift
+     - ss_100C_1v60
+     - +33.488
+     - ``u_weights.u_wsram.u_macro/clk0``
+   * - clk0 minimum period
+     - shift
+     - tt_025C_1v80
+     - +36.076
+     - ``u_weights.u_wsram.u_macro/clk0``
+   * - clk0 minimum period
+     - shift
+     - ff_n40C_1v95
+     - +37.162
+     - ``u_capture.u_ubank0.u_macro/clk0``
+
+All 36 classes pass. The read class at ss goes from -0.380 to +0.164 ns; its
+worst path is now dout0[8] of the weights SRAM (a clkinv_4 at the pin), which
+the ECO did not touch. The input hold class is the tightest at ff: +0.125 ns,
+u_fifo.rd_data_q[3] to din0[3] of a capture bank, against the views' hold of
+0.20 ns (run record SRAM characterization, and the recheck's disagreement on
+holds there).
+
+Sign-off of the 1.2 configuration
+---------------------------------
+
+``make signoff-1.2`` in the working build (the ECO's layout, its hand-off
+views with the model check, the own checks, then ``signoff run
+signoff/dpd_12.toml``; 2,182 s of it DRC). The own checks (clock report, port
+sheet, scan shift, utilization, netlist reset check) passed. Sign-off's
+lines:
+
+.. code-block:: text
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  bench        18 of 18 items passed, 60 s
+   PASS  crossings    12 of 12 items passed, 199 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  coverage     3 of 3 items passed, 309 s
+   PASS  placement    4 of 4 items passed, 343 s
+   PASS  grid         7 of 7 items passed, 364 s
+   PASS  antenna      1 of 1 items passed, 365 s
+   PASS  parasitics   3 of 3 items passed, 429 s
+   FAIL  electrical   7 of 13 items passed, 430 s
+   PASS  slack        42 of 42 items passed, 432 s
+   PASS  corners      12 of 12 items passed, 434 s
+   PASS  gatesim      24 of 24 items passed, 456 s
+   PASS  macros       11 of 11 items passed, 461 s
+   PASS  mutants      2 of 2 items passed, 477 s
+   PASS  frozen       8 of 8 items passed, 511 s
+   PASS  constrained  19 of 19 items passed, 586 s
+   PASS  clocks       16 of 16 items passed, 586 s
+   PASS  sdc          25 of 25 items passed, 586 s
+   PASS  exceptions   3 of 3 items passed, 586 s
+   PASS  power        6 of 6 items passed, 700 s
+   PASS  routing      6 of 6 items passed, 769 s
+   PASS  rtl          7 of 7 items passed, 937 s
+   PASS  ir           2 of 2 items passed, 979 s
+   PASS  lvs          11 of 11 items passed, 1439 s
+   PASS  drc          3 of 3 items passed, 2182 s
+   PASS  goals        11 of 11 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL dpd_12 (not signed off): 29 passed; failed: electrical, rebuilt, record;
+       not applicable: levels, faults
+
+The electrical misses, all at ss, tt and ff in both modes:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 519 pins over; worst u_capture.u_ubank2.u_macro/dout0[26] 2.183 ns (at most 0.5), u_capture.u_ubank2.u_macro/dout
+   fail slew/func/tt_025C_1v80: 440 pins over; worst u_weights.u_wsram.u_macro/dout0[24] 1.239 ns (at most 0.5), u_weights.u_wsram.u_macro/dout0[
+   fail slew/func/ff_n40C_1v95: 288 pins over; worst u_weights.u_wsram.u_macro/dout0[6] 0.9405 ns (at most 0.5), u_weights.u_wsram.u_macro/dout0[
+
+Figures: setup slack +0.164 ns (the weights read at ss), hold slack
++0.030 ns, power 123.8 mW (workload, tt). There is no note that SRAM paths
+are estimates; sign-off still notes that the SRAMs' power is only what their
+Liberty states, so power and IR drop stay estimates. frozen passes against
+the 1.1 final DEF and goals passes (two cells added, four nets rerouted).
+
+What fails, and why:
+
+* electrical: the SRAMs' dout0 switch in 0.24 to 3.1 ns in the simulated
+  views, 0.9 ns at ff even at the smallest load. Every dout0 pin is over the
+  views' 0.5 ns default (kept from the kit's view, whose edges were 2 to
+  16 ps) and the block's 0.75 ns; at ss the D pins of the capture registers
+  see up to 1.64 ns, over the cells' 1.5 ns. The capture banks' dout0 drive the
+  read registers directly, and no cell at the pin can make the macro's own
+  edge faster. This calls for an SRAM with a stronger output stage, or for a
+  limit on these pins agreed with the chip. It stands in signoff/pending.
+* rebuilt: the hand-off views of 1.2 are not committed (handoff/1.2), since
+  1.2 is not signed off. Pending.
+* record: runs/signoff.csv has no row of dpd_12, for the same reason. Pending.
+
+The three rows were written into signoff/pending while and after this run
+went; no whole run of dpd_12 was made with them, so the verdict that stands
+is the one above.
+
