@@ -137,3 +137,13 @@ stands beside this table.
      - 0
      - 634,997 (81,067 cells)
      - Release 1.1
+   * - 2026-12-24
+     - ECO 1.2 on the final layout of 1.1, SRAM views of each corner
+     - GDS, views, whole sign-off (SIGNOFF FAIL: SRAM output slews)
+     - +0.164 (func, ss)
+     - 0
+     - +0.030 (shift, ff)
+     - 4 nets routed alone, 0 router markers
+     - 0
+     - 6.3501e+05 (sign-off's figure), ECO 1.1 and two buf_4
+     - SRAM path classes 1.2
