@@ -282,3 +282,48 @@ of -0.056 ns at every index on every pin, and 6.89 fF on every input. The differ
 * Input capacitance 4.4 to 4.5 fF, clk0 1.8 fF, against 6.89 fF: the kit's
   figure is one value for every pin.
 * Leakage within 3% of the kit's.
+
+Own recheck in ngspice
+----------------------
+
+``python3 sram/recheck.py`` (what ``make sram-recheck`` runs, here with four
+jobs at ss and tt and two at ff) simulates each committed view again on the
+self-contained netlist of its corner, with benches of its own: one point of
+each delay and transition table (within 5% or 2 ps), and each setup, hold,
+pulse width and period, in a program of writes and reads at addresses of the
+two kept rows. Results:
+
+.. code-block:: text
+
+   recheck ss_100C_1v60: 28 of 56 arcs passed
+   recheck tt_025C_1v80: 30 of 56 arcs passed
+   @RECHECKFF@
+
+By kind, at ss and tt alike:
+
+* delays and transitions: all pass, except the 2 kbyte macro's dout0 fall at
+  ss (4.046 ns against the view's 3.802, 6.4%; transition 2.076 against
+  2.382 ns). The read delay after the falling edge passes everywhere.
+* setup: all 20 pass.
+* hold: all 20 fail. The recheck moves each input after the edge in a write
+  and reads back another word than either the old or the new one (for
+  example "read of 0x0 gave 0xff, not 0xff00ff00" at the view's csb0 hold).
+  The characterization moves one pin in a single read or write trial and
+  judges the word 3.5 (ss) or 4 ns after the last falling edge. The two benches disagree,
+  and which of them is right was not settled: a copy of the 1 kbyte tt view
+  with every hold 0.2 ns longer, rechecked with ``--only constraints``, failed
+  every setup and hold too, reading 0 throughout, so that run showed the
+  recheck's constraint cases do not read when run without its delay bench
+  first, and said nothing about the holds.
+* minimum low time and minimum period: fail; the read of the cycle under test
+  is undecided (dout0 between 10% and 90%) at the recheck's check time, 2% of
+  the cycle before the next rising edge. The characterization judges the last
+  read with the clock held low after it. The views' low time is thus the
+  shortest low phase after which the macro still reads and writes, not one in
+  which the data is valid before the next rising edge; the block's read path
+  is timed from the clk0 to dout0 arcs, whose delays pass the recheck.
+* minimum high time: passes.
+
+These misses stand open (README). The block's input hold class has +0.125 ns
+at ff (run record SRAM path classes 1.2), which a hold longer than the view's
+by more than that would break.

@@ -325,6 +325,15 @@ four nets rerouted, and [frozen] against the 1.1 final DEF.
    released fill under new cells 4, new fill 11
    router markers 0, antenna violations 0, wiring faults 0, unplaced instances 0
 
+.. image:: 2026-12-24-eco-1.2.png
+
+The bottom edge of the weights SRAM after the ECO, x 1030 to 1110 um and
+y 1640 to 1690 um (``make picture PICTURE_DEF=build/rel12/final/dpd_top.def
+PICTURE_AREA="1030 1640 1110 1690"``): the macro above, and in the first rows
+below it the inverters that the repair put at the dout0 pins, with the two
+buffers of the ECO among them (eco12_read61 at 1054.78, 1667.36 and
+eco12_read22 at 1081.00, 1664.64).
+
 After the ECO: the layout of release 1.2
 ----------------------------------------
 
