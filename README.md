@@ -12,15 +12,15 @@ doc/plan.rst and the ports and registers are in doc/interface.rst.
 ![routed block](runs/2026-12-24-eco-1.1.png)
 
 The block is **signed off** and released as 1.1, a functional ECO on the
-routed layout of release 1.0. `make signoff-1.0` and `make signoff-1.1` build each release from a clean clone into an empty build folder and give SIGNOFF PASS for its configuration (signoff/dpd.toml, signoff/dpd_eco.toml) at level dpd in both modes at ss, tt and ff, with the project's clock report, port sheet, scan shift, utilization and netlist reset checks passing on its layout (run records Release 1.1 and SRAM views 1.2). signoff/pending is empty. The RTL of 1.0 is frozen as of
+routed layout of release 1.0. `make signoff-1.0` and `make signoff-1.1` build each release from a clean clone into an empty build folder and give SIGNOFF PASS for its configuration (signoff/dpd.toml, signoff/dpd_eco.toml) at level dpd in both modes at ss, tt and ff, with the project's clock report, port sheet, scan shift, utilization and netlist reset checks passing on its layout (run records Release 1.1 and SRAM views 1.2). signoff/pending holds rows of release 1.2 only. The RTL of 1.0 is frozen as of
 the commit "SRAM port 1 clock tied low" (runs/); release 1.1 applies the
 patches in eco/ to copies of rtl/, tb/ and constraints/, so release 1.0
 still rebuilds exactly. `make handoff-1.1` gives the released views.
 
 Release 1.2, the block signed off against SRAM timing views simulated at
-ss, tt and ff, is in progress and **not signed off**: see below. `make
-signoff` and `make handoff` now stand for 1.2, and stop at the first SRAM
-view that is missing.
+ss, tt and ff, is in progress and **not signed off**: its views, its ECO and
+its sign-off have run, and the SRAMs' own output edges break the block's slew
+limits (see below). `make signoff` and `make handoff` stand for 1.2.
 
 ### What 1.1 changes against 1.0
 
@@ -38,19 +38,26 @@ view that is missing.
 
 Every SRAM path of 1.1 is timed against the kit's typical view (TT, 1.8 V,
 25 C) derated by 10%. Release 1.2 replaces that view by Liberty simulated in
-ngspice at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. What is in place:
+ngspice at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (sram/README.rst, run
+records SRAM characterization and SRAM path classes 1.2). Release 1.2 is
+**not signed off**: its sign-off finds SRAM output slews above the block's
+limits, which no ECO can mend, and the views' own sign-off cannot simulate
+the macros (below). State:
 
 | Part | Where | State |
 |---|---|---|
-| Locked limits of the SRAM views (kind models, three corners) | signoff/sram_views.limits.toml | in place |
-| Reduced SRAM netlist: the accessed rows whole, other bit cells as lumped loads | sram/reduce.py, `make sram-reduced` | written; its error is not measured yet |
-| Reduction check against the kit's full netlist at ss (clk0 to dout0 within 2%, addr0 setup within 10 ps) | sram/reduction_check.py, sram/reduction.mk | written; no figure yet (the reduced side's first runs returned no read data) |
-| Sign-off configuration of the views | signoff/sram_views.toml, `make sram-verilog` | written; not run whole, because no view exists |
-| Characterization and Liberty writer | | not written |
-| Release 1.2 constraints (the SRAMs' 10% derate dropped, 5% OCV kept) and configuration | eco/1.2/, flow/rel12.mk, signoff/dpd_12.toml | written; not run, because no view exists |
+| Reduced SRAM netlist (rows 0 and 127 whole, other bit cells as lumped loads) and self-contained netlists for ngspice | sram/reduce.py, sram/devices.py, `make sram-reduced sram-flat` | in place |
+| Reduction error against the kit's full netlist at ss, 2 kbyte macro | sram/reduction.py, sram/reduction/, `make sram-reduction-check`, `make sram-reduction-check-bad` | clk0 to dout0 within 0.03% (bound 2%); addr0 setup: reduced edge -0.2878 ns, full edge in (-0.290, -0.285] ns (bound 10 ps); the bad case fails as it must. The 1 kbyte macro's error was not measured |
+| Views of both macros at the three corners, with their generator | sram/characterize.py, sram/liberty.py, sram/results/, sram/lib/, `make sram-char`, `make sram-views`, `make sram-check` | in place; every port 0 arc, setup and hold of both data edges, pulse widths, period, pin capacitance, leakage; port 1 keeps its pins and capacitances and has no arcs |
+| tt views against the kit's typical view | sram/compare_kit.py, `make sram-compare` | read 4 to 7 times the kit's constant, explained in the run record |
+| Own recheck in ngspice at one grid point of each arc | sram/recheck.py, `make sram-recheck`, `make sram-recheck-bad` | run at ss, tt and ff: 28, 30 and 29 of 56 arcs pass; every read delay and setup passes, every hold, low time and period fails (below) |
+| Sign-off of the views | signoff/sram_views.toml | whole run started on the committed views; lock, rebuilt and liberty pass, reference is not applicable (the kit has no tables at these corners). Its logic and arcs checks failed in earlier runs of the same benches at ss and tt (logic: dout0 never rises in sign-off's deck; arcs: no delay can be simulated) and stand in signoff/pending as tool rows, with the ngspice recheck standing in |
+| Release 1.2 constraints (the SRAMs' 10% derate dropped, 5% OCV kept) and configuration | eco/1.2/, flow/rel12.mk, signoff/dpd_12.toml | whole run (`make signoff-1.2`): SIGNOFF FAIL, 29 passed; failed electrical (SRAM output slews at every corner), rebuilt (handoff/1.2 not committed) and record (no row in runs/signoff.csv), all three in signoff/pending. Setup +0.164 ns, hold +0.030 ns; frozen, goals, DRC and LVS pass; no note that SRAM paths are estimates (run record SRAM path classes 1.2) |
+| ECO of 1.2 on the routed 1.1 layout: a buf_4 at dout0[6] and dout0[2] of the weights SRAM | flow/eco_12_read.tcl, flow/rel12_plan.tcl, `make rel12-eco` | read class at ss from -0.380 to +0.164 ns; two cells added, four nets rerouted |
+| SRAM path classes at ss, tt and ff in both modes, kit view against the new views, before and after the ECO | scripts/sram_paths.py, `make sram-paths`, `make sram-paths-1.2` | run record SRAM path classes 1.2 |
 
-The SRAM paths of 1.0 and 1.1 therefore stay estimates. The run record SRAM
-views 1.2 gives what was measured and why the views are not there yet.
+The SRAM paths of 1.0 and 1.1 therefore stay estimates: their figures below
+keep "est.", and release 1.1 stays the released block.
 
 ## Targets and results
 
@@ -112,11 +119,27 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
   cannot grow in place and another stage would break the rising-edge bound.
 - The 5.0 ns minimum high and low time of dac_clk_o is the block's own figure,
   since the specification gives none for the DAC's clock input.
-- The SRAM path figures, power and IR drop are estimates, because the SRAMs'
-  timing view is typical only. Release 1.2, which replaces it by simulated
-  views, is not done: no view is characterized, the reduced netlist's error
-  is not measured, and neither signoff/sram_views.toml nor signoff/dpd_12.toml
-  has run (run record SRAM views 1.2).
+- Release 1.2 is not signed off. Its sign-off (signoff/dpd_12.toml) fails
+  the slew limits at the SRAMs' dout0 pins at ss, tt and ff, and at the read
+  registers' D pins at ss: the macros' simulated output edges take 0.24 to
+  3.1 ns. No buffer or size at the pin changes the macro's own edge; this
+  calls for an SRAM with a stronger output stage, or for a limit on these pins
+  agreed with the chip (signoff/pending, run record SRAM path classes 1.2).
+  Its hand-off views are not committed until then.
+- The views' own sign-off: its logic bench never makes the macros read, and its arcs check simulates no table (signoff/pending, tool rows, with the evidence); the recheck stands in for both, with the misses below. Its whole run's verdict is in the run record SRAM characterization
+- The own recheck of the views (make sram-recheck): at ss, tt and ff every read delay and every setup passes, and so does every transition but two of the 2 kbyte macro's (dout0 fall at ss, 6.4%; rise transition at ff, 5.1%); every hold, the minimum low time and the minimum period fail in its benches, which disagree with the characterization's trials on when a write or read has worked. Which is right was not settled, so the views' holds and clock limits stand unconfirmed, and the block's tightest SRAM hold (+0.125 ns at ff) rests on them (run record SRAM characterization)
+- SRAM setup and hold trials are not monotonic near some edges: the addr0
+  setup at ss passes at -0.2969 and -0.2925 ns and fails at -0.2900 ns; at ff
+  the 2 kbyte macro's addr0 setup search ended at +0.315 ns, against -0.168 ns
+  for the 1 kbyte macro, and its reverse search passed at both ends, so the
+  first edge stands for both. A bisection's value is a point that passed, plus
+  10 ps (run record SRAM characterization).
+- Setup and hold are scalars taken at one input slew a corner (0.35, 0.20 and
+  0.14 ns); the block's SRAM inputs see up to 0.61 ns at ss.
+- The reduction's error was measured on the 2 kbyte macro only, and on clk0 to
+  dout0 delays and the addr0 setup only.
+- Release 1.1 keeps its figures: its SRAM paths, power and IR drop rest on
+  the kit's typical view and stay estimates.
 - A whole sign-off of release 1.0 from a clean build first ended in SIGNOFF
   FAIL on its mutants check alone, whose bench did not start ("Text file
   busy" from the sign-off command's own script). Run again on the same build
@@ -140,10 +163,13 @@ with the packages in model/requirements.txt runs the model.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make eco` | the ECO of release 1.1 on the final layout of 1.0, into build/eco/ |
 | `make picture` | a layout picture of a DEF (`PICTURE_DEF`, `PICTURE_AREA` for a window) |
-| `make signoff` | both layouts to the GDS and views, then for each the project's clock report, port sheet, scan shift, utilization and netlist reset check and the whole sign-off (signoff/dpd.toml, signoff/dpd_eco.toml); a failed own check fails it at the end unless its key (`1.0:port-sheet`, say) stands in signoff/pending (`SIGNOFF_FLAGS=--record` or `--release` are passed on; `signoff-run-bad` shows a failed check failing it) |
-| `make handoff` | builds the views of release 1.1 (GDS, netlists, LEF, Liberty of both modes, SPEF, chip SDC, timing sheet) into build/eco/handoff/, runs the model check and renews handoff/1.1/; `make handoff-1.0` renews handoff/ and doc/timing_sheet.rst |
+| `make signoff` | release 1.2: the layout of its ECO, its views, the project's clock report, port sheet, scan shift, utilization and netlist reset check and its whole sign-off (signoff/dpd_12.toml), then the SRAM views' whole sign-off (signoff/sram_views.toml) and the ngspice recheck of the views; a failed own check fails it at the end unless its key stands in signoff/pending. `make signoff-1.0` and `make signoff-1.1` sign off the released layouts (signoff/dpd.toml, signoff/dpd_eco.toml). `SIGNOFF_FLAGS=--record` or `--release` are passed on; `signoff-run-bad` shows a failed check failing it |
+| `make handoff` | builds the views of release 1.2 into build/rel12/handoff/ and renews handoff/1.2/ (not committed until 1.2 is signed off); `make handoff-1.1` renews handoff/1.1/, `make handoff-1.0` handoff/ and doc/timing_sheet.rst |
 | `make model-check` | holds the func and shift timing models at ss and ff against flat timing of the netlist under the chip SDC of each mode (`model-check-bad` is its bad case) |
 | `make feed-points` | writes the IR check's supply feed points from the placed design into signoff/dpd.toml |
+| `make sram-views`, `make sram-check` | the SRAM Liberty of each macro and corner from sram/results/, held against sram/lib/ and read in the timer and in synthesis; `make sram-characterize` simulates all six again (hours, sram/README.rst) |
+| `make sram-reduction-check` | the reduced SRAM netlist against the kit's full netlist at ss (`-bad`: its bad case) |
+| `make sram-paths`, `make sram-paths-1.2` | worst slack of each class of SRAM path, before and after the ECO of 1.2 |
 
 build/ holds every generated file, and nothing in it is committed. Runs and
 their records are in runs/.
