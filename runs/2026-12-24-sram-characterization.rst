@@ -297,13 +297,14 @@ two kept rows. Results:
 
    recheck ss_100C_1v60: 28 of 56 arcs passed
    recheck tt_025C_1v80: 30 of 56 arcs passed
-   @RECHECKFF@
+   recheck ff_n40C_1v95: 29 of 56 arcs passed
 
-By kind, at ss and tt alike:
+By kind, at the three corners alike:
 
 * delays and transitions: all pass, except the 2 kbyte macro's dout0 fall at
   ss (4.046 ns against the view's 3.802, 6.4%; transition 2.076 against
-  2.382 ns). The read delay after the falling edge passes everywhere.
+  2.382 ns), and its dout0 rise transition at ff (0.847 ns against the view's
+  0.890, 5.1%). The read delay after the falling edge passes everywhere.
 * setup: all 20 pass.
 * hold: all 20 fail. The recheck moves each input after the edge in a write
   and reads back another word than either the old or the new one (for
@@ -327,3 +328,36 @@ By kind, at ss and tt alike:
 These misses stand open (README). The block's input hold class has +0.125 ns
 at ff (run record SRAM path classes 1.2), which a hold longer than the view's
 by more than that would break.
+
+Sign-off of the views
+---------------------
+
+``signoff run signoff/sram_views.toml --out build/signoff/sram_views`` after
+``make signoff-sram-views-inputs``, on the committed views, 3,281 s:
+
+.. code-block:: text
+
+   N/A   spec         the configuration has no [[spec]] row or [[bench]]
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   N/A   reference    corner ss_100C_1v60 was not compared: the kit ships none of its cells at ss, 1.6 V, 100 C; 
+   PASS  liberty      26 of 26 items passed, 43 s
+   OPEN  logic        0 of 384 items passed, 3280 s
+   OPEN  arcs         0 of 6 items passed, 3280 s
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF OPEN sram_views (not signed off): 3 passed; open: logic, arcs; not applicable: reference, spec, goals,
+
+logic fails all 384 items: in sign-off's own deck the reduced netlists never
+read (dout0 stays near 0 V), at every corner. In exploration runs at tt the
+same deck also read nothing when started from precharged bit lines, with a
+0.2 ns largest step, or with a read as its first cycle, while the project's
+read bench read every word with sign-off's model files in place of its own.
+With sign-off's .option line (trtol=0.5, reltol=1e-3, abstol) the project's
+read bench had reached 36 of its 46 ns after 15 minutes, so whether those
+options are the cause was not settled; [spice] options are written ahead of
+that line and do not change it. arcs stops for both macros at each corner
+with "no delay ... could be simulated: it has no arc, or no allowed input
+sequence shows one", with the port 0 vectors and the Verilog models given.
+Both stand in signoff/pending as 'tool:' rows with this evidence; the
+ngspice recheck above stands in for them.

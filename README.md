@@ -51,7 +51,7 @@ the macros (below). State:
 | Views of both macros at the three corners, with their generator | sram/characterize.py, sram/liberty.py, sram/results/, sram/lib/, `make sram-char`, `make sram-views`, `make sram-check` | in place; every port 0 arc, setup and hold of both data edges, pulse widths, period, pin capacitance, leakage; port 1 keeps its pins and capacitances and has no arcs |
 | tt views against the kit's typical view | sram/compare_kit.py, `make sram-compare` | read 4 to 7 times the kit's constant, explained in the run record |
 | Own recheck in ngspice at one grid point of each arc | sram/recheck.py, `make sram-recheck`, `make sram-recheck-bad` | run at ss, tt and ff: 28, 30 and 29 of 56 arcs pass; every read delay and setup passes, every hold, low time and period fails (below) |
-| Sign-off of the views | signoff/sram_views.toml | whole run started on the committed views; lock, rebuilt and liberty pass, reference is not applicable (the kit has no tables at these corners). Its logic and arcs checks failed in earlier runs of the same benches at ss and tt (logic: dout0 never rises in sign-off's deck; arcs: no delay can be simulated) and stand in signoff/pending as tool rows, with the ngspice recheck standing in |
+| Sign-off of the views | signoff/sram_views.toml | whole run (54.7 minutes): SIGNOFF OPEN, 3 passed (lock, rebuilt, liberty); open: logic and arcs, the two tool rows of signoff/pending, which the command cannot simulate for these macros; reference not applicable (the kit has no tables at these corners). The ngspice recheck stands in for logic and arcs |
 | Release 1.2 constraints (the SRAMs' 10% derate dropped, 5% OCV kept) and configuration | eco/1.2/, flow/rel12.mk, signoff/dpd_12.toml | whole run (`make signoff-1.2`): SIGNOFF FAIL, 29 passed; failed electrical (SRAM output slews at every corner), rebuilt (handoff/1.2 not committed) and record (no row in runs/signoff.csv), all three in signoff/pending. Setup +0.164 ns, hold +0.030 ns; frozen, goals, DRC and LVS pass; no note that SRAM paths are estimates (run record SRAM path classes 1.2) |
 | ECO of 1.2 on the routed 1.1 layout: a buf_4 at dout0[6] and dout0[2] of the weights SRAM | flow/eco_12_read.tcl, flow/rel12_plan.tcl, `make rel12-eco` | read class at ss from -0.380 to +0.164 ns; two cells added, four nets rerouted |
 | SRAM path classes at ss, tt and ff in both modes, kit view against the new views, before and after the ECO | scripts/sram_paths.py, `make sram-paths`, `make sram-paths-1.2` | run record SRAM path classes 1.2 |
@@ -126,7 +126,7 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
   calls for an SRAM with a stronger output stage, or for a limit on these pins
   agreed with the chip (signoff/pending, run record SRAM path classes 1.2).
   Its hand-off views are not committed until then.
-- The views' own sign-off: its logic bench never makes the macros read, and its arcs check simulates no table (signoff/pending, tool rows, with the evidence); the recheck stands in for both, with the misses below. Its whole run's verdict is in the run record SRAM characterization
+- The views' own sign-off: its logic bench never makes the macros read, and its arcs check simulates no table (signoff/pending, tool rows, with the evidence); the recheck stands in for both, with the misses below. Its whole run ends in SIGNOFF OPEN with only these rows open (run record SRAM characterization)
 - The own recheck of the views (make sram-recheck): at ss, tt and ff every read delay and every setup passes, and so does every transition but two of the 2 kbyte macro's (dout0 fall at ss, 6.4%; rise transition at ff, 5.1%); every hold, the minimum low time and the minimum period fail in its benches, which disagree with the characterization's trials on when a write or read has worked. Which is right was not settled, so the views' holds and clock limits stand unconfirmed, and the block's tightest SRAM hold (+0.125 ns at ff) rests on them (run record SRAM characterization)
 - SRAM setup and hold trials are not monotonic near some edges: the addr0
   setup at ss passes at -0.2969 and -0.2925 ns and fails at -0.2900 ns; at ff
