@@ -69,8 +69,32 @@ bit line loads of its removed rows reads 6 to 7% early on the rise and 37 to
    addr0 setup: not measured on both sides
    FAIL build/sram/reduction/bad/sky130_sram_2kbyte_1rw1r_32x512_8.sp: outside the bound
 
-The 1 kbyte macro is reduced by the same script; its own error against its
-full netlist was not measured.
+The 1 kbyte macro is reduced by the same script (rows 0 and 127 kept, 8,064
+of 8,192 bit cells replaced). Its error was measured on 2026-12-25 in the same
+way and against the same bound: the full read bench took 20.5 minutes, the nine
+setup trials on the full netlist 7.2 minutes side by side, and the reduced
+setup search ended with -0.2908 ns failing and -0.2896 ns passing.
+``make sram-reduction-check`` (both macros; the 1 kbyte lines):
+
+.. code-block:: text
+
+   quantity                          full     other     error  bound
+   clk0->dout0 rise 2 fF           2.6013    2.6014     0.00%  2%  ok
+   clk0->dout0 rise 6 fF           2.8105    2.8106     0.00%  2%  ok
+   clk0->dout0 rise 12 fF          3.0880    3.0881     0.00%  2%  ok
+   clk0->dout0 rise 25 fF          3.5824    3.5825     0.00%  2%  ok
+   clk0->dout0 fall 2 fF           3.3484    3.3485     0.00%  2%  ok
+   clk0->dout0 fall 6 fF           3.5564    3.5564     0.00%  2%  ok
+   clk0->dout0 fall 12 fF          3.8157    3.8157     0.00%  2%  ok
+   clk0->dout0 fall 25 fF          4.2969    4.2968    -0.00%  2%  ok
+   addr0 setup                  full passes at [-0.285, -0.28, -0.275, -0.27, -0.24]
+       and fails at [-0.31, -0.3, -0.295, -0.29]; reduced edge -0.2896: full edge in
+       (-0.2900, -0.2850]  10ps  ok
+   PASS build/sram/reduction/reduced/sky130_sram_1kbyte_1rw1r_32x256_8.sp: within 2% and
+       10 ps of the full netlist
+
+The full netlist's setup trials of the 1 kbyte macro are monotonic over the
+nine offsets. The bad case was run on the 2 kbyte macro only.
 
 Views
 -----

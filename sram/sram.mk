@@ -72,31 +72,35 @@ $(SRAM_BUILD)/flat/%.sp: $(call sums,sram/devices.py sram/reduce.py) | sram-redu
 sram-flat: $(foreach corner,$(SRAM_CORNERS),$(foreach macro,$(SRAM_MACROS),$(SRAM_BUILD)/flat/$(corner)/$(macro).sp))
 
 # Error of the reduced netlist against the kit's full netlist at ss, bound fixed in
-# sram/reduction.py (2% on clk0 to dout0, 10 ps on addr0 setup). The full netlist takes
-# hours, so its figures are committed in sram/reduction/ and made again by sram-reduction-full.
-# The reduced side searches addr0 setup to 2.5 ps between -0.33 and -0.27 ns, round the edge
-# of the views' search (-0.297 ns); the full side runs the setup trial 10 ps either side
-# of the reduced edge, which settles the 10 ps bound. Only the 2 kbyte macro is measured;
-# the 1 kbyte macro is reduced by the same script.
+# sram/reduction.py (2% on clk0 to dout0, 10 ps on addr0 setup), for both macros. The full
+# netlist takes hours, so its figures are committed in sram/reduction/ and made again by
+# sram-reduction-full (one macro a run: REDUCTION_MACRO=...). The reduced side searches
+# addr0 setup to 2.5 ps between -0.33 and -0.27 ns, round the edge of the views' search;
+# the full side runs the setup trial at 5 ps steps across the reduced edge, which settles
+# the 10 ps bound.
 REDUCTION_DIR = $(SRAM_BUILD)/reduction
 REDUCTION_JOBS ?= 6
+REDUCTION_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 REDUCTION_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
 REDUCTION_FULL = sram/reduction/$(REDUCTION_MACRO)_full_ss.json
 KIT_SRAM_SPICE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice
-REDUCTION_SETUP_AT = -0.29 -0.285 -0.28 -0.275 -0.27 -0.24 -0.20
+REDUCTION_SETUP_AT_sky130_sram_2kbyte_1rw1r_32x512_8 = -0.29 -0.285 -0.28 -0.275 -0.27 -0.24 -0.20
+REDUCTION_SETUP_AT_sky130_sram_1kbyte_1rw1r_32x256_8 = -0.31 -0.30 -0.295 -0.29 -0.285 -0.28 -0.275 -0.27 -0.24
 
 sram-reduction-full:
 	python3 sram/reduction.py measure $(REDUCTION_MACRO) --netlist $(KIT_SRAM_SPICE)/$(REDUCTION_MACRO).spice --full \
 	    --work $(REDUCTION_DIR)/full/$(REDUCTION_MACRO) --out $(REDUCTION_FULL) --timeout-minutes 240 --keep-read \
-	    --setup-at $(REDUCTION_SETUP_AT)
+	    --setup-at $(REDUCTION_SETUP_AT_$(REDUCTION_MACRO))
 
 $(REDUCTION_DIR)/%_reduced_ss.json: $(call sums,sram/reduction.py sram/characterize.py sram/benches.py sram/spice.py sram/devices.py sram/reduce.py)
 	python3 sram/reduce.py $* --out $(REDUCTION_DIR)/reduced/$*.sp
 	python3 sram/reduction.py measure $* --netlist $(REDUCTION_DIR)/reduced/$*.sp --setup-bracket -0.33 -0.27 \
 	    --work $(REDUCTION_DIR)/reduced/$* --out $@.new --jobs $(REDUCTION_JOBS) && mv $@.new $@
 
-sram-reduction-check: $(REDUCTION_DIR)/$(REDUCTION_MACRO)_reduced_ss.json
-	python3 sram/reduction.py compare $(REDUCTION_FULL) $<
+sram-reduction-check: $(foreach macro,$(REDUCTION_MACROS),$(REDUCTION_DIR)/$(macro)_reduced_ss.json)
+	@status=0; for macro in $(REDUCTION_MACROS); do \
+	    python3 sram/reduction.py compare sram/reduction/$${macro}_full_ss.json $(REDUCTION_DIR)/$${macro}_reduced_ss.json || status=1; \
+	done; exit $$status
 
 # the reduced netlist without the bit line loads of its removed rows must be outside the bound
 sram-reduction-check-bad: $(call sums,sram/reduction.py sram/reduce.py sram/reduction/bad_bitlines.sed)

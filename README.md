@@ -136,8 +136,9 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
   10 ps (run record SRAM characterization).
 - Setup and hold are scalars taken at one input slew a corner (0.35, 0.20 and
   0.14 ns); the block's SRAM inputs see up to 0.61 ns at ss.
-- The reduction's error was measured on the 2 kbyte macro only, and on clk0 to
-  dout0 delays and the addr0 setup only.
+- The reduction's error was measured on clk0 to dout0 delays and the addr0
+  setup only, at ss only (both macros within the bound; run record SRAM
+  characterization).
 - Release 1.1 keeps its figures: its SRAM paths, power and IR drop rest on
   the kit's typical view and stay estimates.
 - A whole sign-off of release 1.0 from a clean build first ended in SIGNOFF
