@@ -85,11 +85,12 @@ def edge_values(result, pin, kind):
 
 
 def constraint(out, kind, values):
+    # one point: the clock and data slews of the trials that found the value (constraint_point)
     out(f"timing () {{")
     out(f"timing_type : {kind}_rising ;")
     out('related_pin : "clk0" ;')
     for edge in ("rise", "fall"):
-        out(f"{edge}_constraint (scalar) {{")
+        out(f"{edge}_constraint (constraint_point) {{")
         out(f'values ("{values[edge]:.4f}") ;')
         out("}")
     out("}")
@@ -143,6 +144,20 @@ def write(result, macro, corner):
     out("default_leakage_power_density : 0.0 ;")
     out(f"voltage_map (VCCD1, {vdd:g}) ;")
     out("voltage_map (VSSD1, 0) ;")
+    # Setup and hold are each found at one clock slew and one data slew, and the clock's
+    # pulse widths and period at one clock slew (the trials' edges, 10-90%). They are written
+    # as tables of that one point, so that the view says where they were taken. A timer holds
+    # a one-point table constant at every slew.
+    out("lu_table_template (constraint_point) {")
+    out("variable_1 : related_pin_transition ;")
+    out("variable_2 : constrained_pin_transition ;")
+    out(f"index_1 ({index_line([result['bench_clock_slew_ns']])}) ;")
+    out(f"index_2 ({index_line([result['input_slew_ns']])}) ;")
+    out("}")
+    out("lu_table_template (clock_point) {")
+    out("variable_1 : related_pin_transition ;")
+    out(f"index_1 ({index_line([result['bench_clock_slew_ns']])}) ;")
+    out("}")
     out("lu_table_template (read_table) {")
     out("variable_1 : input_net_transition ;")
     out("variable_2 : total_output_net_capacitance ;")
@@ -242,10 +257,10 @@ def write(result, macro, corner):
     out("timing () {")
     out('timing_type : "min_pulse_width" ;')
     out("related_pin : clk0 ;")
-    out("rise_constraint (scalar) {")
+    out("rise_constraint (clock_point) {")
     out(f'values ("{clock["high"]["value"]:.4f}") ;')
     out("}")
-    out("fall_constraint (scalar) {")
+    out("fall_constraint (clock_point) {")
     out(f'values ("{clock["low"]["value"]:.4f}") ;')
     out("}")
     out("}")
@@ -253,7 +268,7 @@ def write(result, macro, corner):
     out('timing_type : "minimum_period" ;')
     out("related_pin : clk0 ;")
     for edge in ("rise", "fall"):
-        out(f"{edge}_constraint (scalar) {{")
+        out(f"{edge}_constraint (clock_point) {{")
         out(f'values ("{clock["period"]["value"]:.4f}") ;')
         out("}")
     out("}")

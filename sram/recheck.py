@@ -694,6 +694,8 @@ def clock_bench(program, macro, library, arcs, high, low):
     for arc in arcs:
         value = arc.value * library.time
         port = int(arc.related[-1]) if arc.related else 0
+        # the clock's edges as the view states them (a table's point), else nearly a step
+        ramp = library.ramp(arc.point.get("related_pin_transition", 0.01), "rise")
         if arc.timing_type == "min_pulse_width":
             timing = (value, low) if arc.edge == "rise" else (high, value)
         elif arc.timing_type == "minimum_period":
@@ -701,16 +703,17 @@ def clock_bench(program, macro, library, arcs, high, low):
         else:
             missing.append(arc)
             continue
-        if (port, timing) in done:
-            done[(port, timing)].append((arc, arc.value, {}))
+        if (port, timing, ramp) in done:
+            done[(port, timing, ramp)].append((arc, arc.value, {}))
             continue
-        done[(port, timing)] = [(arc, arc.value, {})]
+        done[(port, timing, ramp)] = [(arc, arc.value, {})]
         word = program.memory.get(address)
         word = pattern if word is None or word != pattern else pattern ^ macro.ones
         first = len(program.reads)
-        program.cycle(*(timing if port == 0 else (high, low)), op="write", address=address, data=word)
-        program.cycle(*timing, port=port, op="read", address=address)
-        tests.append((done[(port, timing)], range(first, len(program.reads))))
+        program.cycle(*(timing if port == 0 else (high, low)), op="write", address=address, data=word,
+                      clock_ramp=ramp)
+        program.cycle(*timing, port=port, op="read", address=address, clock_ramp=ramp)
+        tests.append((done[(port, timing, ramp)], range(first, len(program.reads))))
     return tests, missing
 
 
