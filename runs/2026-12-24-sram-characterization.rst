@@ -385,3 +385,130 @@ with "no delay ... could be simulated: it has no arc, or no allowed input
 sequence shows one", with the port 0 vectors and the Verilog models given.
 Both stand in signoff/pending as 'tool:' rows with this evidence; the
 ngspice recheck above stands in for them.
+
+Sign-off of the views again (2026-12-25)
+----------------------------------------
+
+Why its logic bench never read. Exploration decks in build/explore (not
+committed) took sign-off's own tt deck of the 2 kbyte macro
+(``models/<cell>/tt_025C_1v80/logic.sp``), cut to 215 ns, which covers the
+four writes and the first read:
+
+* with the project's .option line in place of sign-off's, it still read
+  nothing, in 2 minutes, so the options were not the cause;
+* probes of the macro's nodes showed p_en_bar and wl_en switching with the
+  clock, but bit lines bl_0_0 and br_0_0 near 0 V throughout, word line 0
+  never above 0 V, and w_en never high: the precharge, word line drivers and
+  write drivers had no supply;
+* the same deck without the line ``.param vdd=1.8``, which sign-off writes
+  ahead of the netlist, wrote and read every word (dout0[0] at 1.80 V for
+  the 1 written to address 0). The kit's subcircuits take their supply as a
+  node named vdd, and ngspice put the parameter's value in its place.
+
+``sram/devices.py`` now names that node vdd_int in the netlists of
+``make sram-flat``; no connection changes. Sign-off's deck with the renamed
+netlist and its .param line in place reads every word, and port 1 of the
+2 kbyte macro read 0x0FFF0FFF, 0x00F000F0, 0x3C3C3C3C and 0xC3C3C3C3 at the
+four addresses of its vectors in the same deck (project options, 760 ns).
+
+Second whole run, on the renamed netlists (94 minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 4 s
+   PASS  liberty      26 of 26 items passed, 43 s
+   OPEN  logic        192 of 384 items passed
+   OPEN  arcs         0 of 6 items passed, 5642 s
+   SIGNOFF OPEN sram_views (not signed off): 3 passed; open: logic, arcs
+
+Every dout0 item passed ("8 steps agree") at ss, tt and ff for both macros.
+Every dout1 item failed: "the model never gave dout1[n] two known levels in
+46 steps", since the vectors left port 1 idle. ``sram/vectors.py`` now ends
+with four reads on port 1. arcs still stopped for both macros at each corner
+with "no delay ... could be simulated: it has no arc, or no allowed input
+sequence shows one (give vectors, or start where no input sets its state)",
+noted that no capacitance could be simulated ("no allowed input sequence
+shows them") and that constraints take a Liberty function that is read
+there, which a memory's Liberty does not state.
+
+Setup and hold against the slews of their trials (2026-12-25)
+-------------------------------------------------------------
+
+The recheck above drove its inputs and clock with 0.01 ns edges, since the
+views gave their constraints as scalars; the characterization's trials use a
+clock slew of 0.13, 0.08 and 0.06 ns and a data slew of 0.35, 0.20 and
+0.14 ns at ss, tt and ff. Trials of the characterization's own benches at
+other slews (exploration, build/explore/hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro, corner, trial
+     - clock / data slew (ns)
+     - fails at (ns)
+     - passes at (ns)
+     - view (ns)
+   * - 1 kbyte, tt, csb0 hold, write to be stopped
+     - 0.08 / 0.20 (the view's)
+     - +0.150
+     - +0.185
+     - +0.1854
+   * - 1 kbyte, tt, csb0 hold, write to be stopped
+     - 0.01 / 0.01
+     - +0.150, +0.185
+     - +0.200, +0.215, +0.230, +0.260
+     - 
+   * - 2 kbyte, ff, din0 hold
+     - 0.06 / 0.14 (the view's)
+     - 
+     - +0.193, +0.203
+     - +0.2034
+   * - 2 kbyte, ff, din0 hold
+     - 0.05 / 0.06 (the block's sharpest at ff)
+     - +0.203
+     - +0.210, +0.215, +0.220, +0.230, +0.260, +0.300
+     - 
+
+Sharper edges need a longer hold: up to 15 ps more than the view at 0.01 ns
+edges at tt, and up to 7 ps more than the view at the block's sharpest clock
+and data edges at ff (sram/README.rst, Read grid). The block's tightest SRAM hold is
+din0 of a capture bank at ff with +0.125 ns (run record SRAM path classes 1.2).
+
+The views now write every setup and hold as a table of one point at the
+trials' clock and data slews, and the pulse widths and period at the clock
+slew, so that they state where the values hold; the values are unchanged.
+The recheck takes its edges from these points. ``python3 sram/recheck.py``
+with these views, each corner in a run of its own with two jobs:
+
+.. code-block:: text
+
+   recheck ss_100C_1v60: 31 of 56 arcs passed
+   recheck tt_025C_1v80: 48 of 56 arcs passed
+   recheck ff_n40C_1v95: 42 of 56 arcs passed
+
+* hold: all 20 pass at tt and at ff, where the block's SRAM holds are
+  tightest; at ss all 10 of the 2 kbyte macro pass, and 7 of the 1 kbyte
+  macro's miss (below). With 0.01 ns edges all 20 had failed at every corner.
+* setup: all 20 pass at tt. At ss the 2 kbyte macro's pass and 8 of the
+  1 kbyte macro's miss; at ff the 1 kbyte macro's pass and 7 of the 2 kbyte
+  macro's miss. Every one of these misses but one lies in the recheck's first
+  case, a write in which csb0, web0, addr0, din0 and wmask0 all move at their
+  own setup or hold at once (for example "read of 0xff gave 0xff00, not
+  0xff00ff"); the characterization moves one pin a trial. The other is the
+  1 kbyte macro's addr0 fall setup at ss in a write ("read of 0x0 gave
+  0xaaaaaaaa, not 0x55555555"): the characterization found addr0's setup and
+  hold in reads only, so its value for writes is unconfirmed.
+* delays and transitions: as before, all pass but the 2 kbyte macro's dout0
+  fall at ss (6.4%, transition 2.076 against 2.382 ns) and rise transition at
+  ff (5.1%).
+* clock: the minimum low time and period miss at every corner, as before
+  (the read not yet decided 2% of the cycle before the next rising edge). The
+  minimum high time now misses at tt for both macros and at ss for both: the
+  write at that high time into the last row, which the recheck uses, does
+  not happen ("read of 0x1ff gave 0x55555555, not 0xaaaaaaaa"); the
+  characterization's high-time trial writes row 0. It passes at ff.
+
+None of these touches the block's margins at the SRAM inputs: setup +2.564 ns
+at ss, hold +0.125 ns at ff, and a clock high and low time of 5.56 ns against
+views of at most 1.45 and 3.15 ns (run record SRAM path classes 1.2).

@@ -127,15 +127,18 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
   agreed with the chip (signoff/pending, run record SRAM path classes 1.2).
   Its hand-off views are not committed until then.
 - The views' own sign-off: its logic bench never makes the macros read, and its arcs check simulates no table (signoff/pending, tool rows, with the evidence); the recheck stands in for both, with the misses below. Its whole run ends in SIGNOFF OPEN with only these rows open (run record SRAM characterization)
-- The own recheck of the views (make sram-recheck): at ss, tt and ff every read delay and every setup passes, and so does every transition but two of the 2 kbyte macro's (dout0 fall at ss, 6.4%; rise transition at ff, 5.1%); every hold, the minimum low time and the minimum period fail in its benches, which disagree with the characterization's trials on when a write or read has worked. Which is right was not settled, so the views' holds and clock limits stand unconfirmed, and the block's tightest SRAM hold (+0.125 ns at ff) rests on them (run record SRAM characterization)
+- The own recheck of the views (make sram-recheck), at the slews that each view states for its constraints: every read delay passes, and every transition but two of the 2 kbyte macro's (dout0 fall at ss, 6.4%; rise transition at ff, 5.1%). Every setup and hold passes at tt, every hold at ff. Misses: at ss 15 of the 1 kbyte macro's 20 constraints and at ff 7 of the 2 kbyte macro's setups, all but one in the recheck's write in which every input moves at its own setup or hold at once (the characterization moves one pin a trial); the 1 kbyte macro's addr0 fall setup at ss in a write, since addr0 was characterized in reads only; the minimum high time at ss and tt, whose trial writes row 0 while the recheck writes the last row; and the minimum low time and period at every corner, which the recheck judges by data settled before the next rising edge. The block's margins at the SRAM inputs (setup +2.564 ns at ss, hold +0.125 ns at ff, clock phases of 5.56 ns) are far from these (run record SRAM characterization)
 - SRAM setup and hold trials are not monotonic near some edges: the addr0
   setup at ss passes at -0.2969 and -0.2925 ns and fails at -0.2900 ns; at ff
   the 2 kbyte macro's addr0 setup search ended at +0.315 ns, against -0.168 ns
   for the 1 kbyte macro, and its reverse search passed at both ends, so the
   first edge stands for both. A bisection's value is a point that passed, plus
   10 ps (run record SRAM characterization).
-- Setup and hold are scalars taken at one input slew a corner (0.35, 0.20 and
-  0.14 ns); the block's SRAM inputs see up to 0.61 ns at ss.
+- Setup and hold are taken at one clock and one data slew a corner, which each
+  view states as a one-point table (data 0.35, 0.20 and 0.14 ns); a timer holds
+  them constant. The block's SRAM inputs see up to 0.61 ns at ss, and at its
+  sharpest edges at ff the 2 kbyte macro's din0 hold is up to 7 ps longer
+  than its view (run record SRAM characterization).
 - The reduction's error was measured on clk0 to dout0 delays and the addr0
   setup only, at ss only (both macros within the bound; run record SRAM
   characterization).
