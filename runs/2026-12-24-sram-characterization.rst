@@ -512,3 +512,24 @@ with these views, each corner in a run of its own with two jobs:
 None of these touches the block's margins at the SRAM inputs: setup +2.564 ns
 at ss, hold +0.125 ns at ff, and a clock high and low time of 5.56 ns against
 views of at most 1.45 and 3.15 ns (run record SRAM path classes 1.2).
+
+Third whole run, with the vectors that read port 1 and the views that state
+their slews (started 05:54, ``signoff run signoff/sram_views.toml --out
+build/signoff/sram_views`` after ``make signoff-sram-views-inputs``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 4 s
+   N/A   reference    ... no table was compared with the kit's
+   PASS  liberty      26 of 26 items passed, 34 s
+   PASS  logic        384 of 384 items passed, 6299 s
+         note: Liberty states no function that is read here, so only Verilog was compared
+         note: run on the configured vectors only
+         note: steps that Verilog gives as x, or that are marked ?, were not compared
+         note: nothing fails under the pending row sram_views:logic in signoff 1.6d:
+               remove the row if its fault is mended
+
+The logic row is removed from signoff/pending. With the benches now reading,
+arcs went on to simulate: four decks for each macro and corner, each two
+transient runs of 540 to 620 ns (1 kbyte at tt).

@@ -47,10 +47,10 @@ the macros (below). State:
 | Part | Where | State |
 |---|---|---|
 | Reduced SRAM netlist (rows 0 and 127 whole, other bit cells as lumped loads) and self-contained netlists for ngspice | sram/reduce.py, sram/devices.py, `make sram-reduced sram-flat` | in place |
-| Reduction error against the kit's full netlist at ss, 2 kbyte macro | sram/reduction.py, sram/reduction/, `make sram-reduction-check`, `make sram-reduction-check-bad` | clk0 to dout0 within 0.03% (bound 2%); addr0 setup: reduced edge -0.2878 ns, full edge in (-0.290, -0.285] ns (bound 10 ps); the bad case fails as it must. The 1 kbyte macro's error was not measured |
+| Reduction error against the kit's full netlist at ss, both macros | sram/reduction.py, sram/reduction/, `make sram-reduction-check`, `make sram-reduction-check-bad` | clk0 to dout0 within 0.03% (bound 2%); addr0 setup: reduced edge -0.2878 ns (2 kbyte) and -0.2896 ns (1 kbyte), full edge in (-0.290, -0.285] ns for both (bound 10 ps); the bad case (2 kbyte) fails as it must |
 | Views of both macros at the three corners, with their generator | sram/characterize.py, sram/liberty.py, sram/results/, sram/lib/, `make sram-char`, `make sram-views`, `make sram-check` | in place; every port 0 arc, setup and hold of both data edges, pulse widths, period, pin capacitance, leakage; port 1 keeps its pins and capacitances and has no arcs |
 | tt views against the kit's typical view | sram/compare_kit.py, `make sram-compare` | read 4 to 7 times the kit's constant, explained in the run record |
-| Own recheck in ngspice at one grid point of each arc | sram/recheck.py, `make sram-recheck`, `make sram-recheck-bad` | run at ss, tt and ff: 28, 30 and 29 of 56 arcs pass; every read delay and setup passes, every hold, low time and period fails (below) |
+| Own recheck in ngspice at one grid point of each arc | sram/recheck.py, `make sram-recheck`, `make sram-recheck-bad` | run at ss, tt and ff at the slews that the views state: 31, 48 and 42 of 56 arcs pass; every read delay, every setup and hold at tt and every hold at ff passes; misses listed below |
 | Sign-off of the views | signoff/sram_views.toml | whole run (54.7 minutes): SIGNOFF OPEN, 3 passed (lock, rebuilt, liberty); open: logic and arcs, the two tool rows of signoff/pending, which the command cannot simulate for these macros; reference not applicable (the kit has no tables at these corners). The ngspice recheck stands in for logic and arcs |
 | Release 1.2 constraints (the SRAMs' 10% derate dropped, 5% OCV kept) and configuration | eco/1.2/, flow/rel12.mk, signoff/dpd_12.toml | whole run (`make signoff-1.2`): SIGNOFF FAIL, 29 passed; failed electrical (SRAM output slews at every corner), rebuilt (handoff/1.2 not committed) and record (no row in runs/signoff.csv), all three in signoff/pending. Setup +0.164 ns, hold +0.030 ns; frozen, goals, DRC and LVS pass; no note that SRAM paths are estimates (run record SRAM path classes 1.2) |
 | ECO of 1.2 on the routed 1.1 layout: a buf_4 at dout0[6] and dout0[2] of the weights SRAM | flow/eco_12_read.tcl, flow/rel12_plan.tcl, `make rel12-eco` | read class at ss from -0.380 to +0.164 ns; two cells added, four nets rerouted |
