@@ -532,4 +532,9 @@ build/signoff/sram_views`` after ``make signoff-sram-views-inputs``):
 
 The logic row is removed from signoff/pending. With the benches now reading,
 arcs went on to simulate: four decks for each macro and corner, each two
-transient runs of 540 to 620 ns (1 kbyte at tt).
+transient runs of 540 to 620 ns (1 kbyte at tt). The run was stopped at 08:45,
+2 hours 50 minutes after it started, with no arcs deck finished: the 1 kbyte
+decks and three of the 2 kbyte ss decks had run for 90 minutes, and the
+2 kbyte tt and ff decks had not started. The arcs check was therefore not
+concluded, and its tool row stays in signoff/pending. A whole run with arcs
+needs several more hours than the logic check's 105 minutes.

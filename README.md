@@ -51,7 +51,7 @@ check open (below). State:
 | Views of both macros at the three corners, with their generator | sram/characterize.py, sram/liberty.py, sram/results/, sram/lib/, `make sram-char`, `make sram-views`, `make sram-check` | in place; every port 0 arc, setup and hold of both data edges, pulse widths, period, pin capacitance, leakage; port 1 keeps its pins and capacitances and has no arcs |
 | tt views against the kit's typical view | sram/compare_kit.py, `make sram-compare` | read 4 to 7 times the kit's constant, explained in the run record |
 | Own recheck in ngspice at one grid point of each arc | sram/recheck.py, `make sram-recheck`, `make sram-recheck-bad` | run at ss, tt and ff at the slews that the views state: 31, 48 and 42 of 56 arcs pass; every read delay, every setup and hold at tt and every hold at ff passes; misses listed below |
-| Sign-off of the views | signoff/sram_views.toml | third whole run (2026-12-25): lock, rebuilt, liberty and logic (384 of 384) pass; arcs, open on a tool row of signoff/pending, was still simulating when this was written; reference not applicable (the kit has no tables at these corners). Earlier runs and the cause of their unread benches: run record SRAM characterization. The ngspice recheck stands in for arcs |
+| Sign-off of the views | signoff/sram_views.toml | third whole run (2026-12-25): lock, rebuilt, liberty and logic (384 of 384) pass; arcs, open on a tool row of signoff/pending, was not concluded (the run was stopped after 2 h 50 min with no arcs deck finished); reference not applicable (the kit has no tables at these corners). Earlier runs and the cause of their unread benches: run record SRAM characterization. The ngspice recheck stands in for arcs |
 | Release 1.2 constraints (the SRAMs' 10% derate dropped, 5% OCV kept) and configuration | eco/1.2/, flow/rel12.mk, signoff/dpd_12.toml | whole run (`make signoff-1.2`): SIGNOFF FAIL, 29 passed; failed electrical (SRAM output slews at every corner), rebuilt (handoff/1.2 not committed) and record (no row in runs/signoff.csv), all three in signoff/pending. Setup +0.164 ns, hold +0.030 ns; frozen, goals, DRC and LVS pass; no note that SRAM paths are estimates (run record SRAM path classes 1.2) |
 | ECO of 1.2 on the routed 1.1 layout: a buf_4 at dout0[6] and dout0[2] of the weights SRAM | flow/eco_12_read.tcl, flow/rel12_plan.tcl, `make rel12-eco` | read class at ss from -0.380 to +0.164 ns; two cells added, four nets rerouted |
 | SRAM path classes at ss, tt and ff in both modes, kit view against the new views, before and after the ECO | scripts/sram_paths.py, `make sram-paths`, `make sram-paths-1.2` | run record SRAM path classes 1.2 |
@@ -126,7 +126,7 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
   calls for an SRAM with a stronger output stage, or for a limit on these pins
   agreed with the chip (signoff/pending, run record SRAM path classes 1.2).
   Its hand-off views are not committed until then.
-- The views' own sign-off: logic passes 384 of 384 since the netlist's supply node was renamed (sign-off's decks set `.param vdd`, which ngspice put in place of a node named vdd) and port 1 got vectors. arcs stopped in earlier runs with "no delay could be simulated"; in the third whole run it went on to simulate, and its verdict was not in when this was written. It stays a tool row in signoff/pending, and the recheck stands in for it (run record SRAM characterization)
+- The views' own sign-off: logic passes 384 of 384 since the netlist's supply node was renamed (sign-off's decks set `.param vdd`, which ngspice put in place of a node named vdd) and port 1 got vectors. arcs stopped in earlier runs with "no delay could be simulated"; in the third whole run it went on to simulate, and that run was stopped after 2 hours 50 minutes with no arcs deck finished, so arcs was not concluded. It stays a tool row in signoff/pending, and the recheck stands in for it (run record SRAM characterization)
 - The views now write their constraints as one-point tables (values unchanged). The whole sign-off of 1.2 (signoff/dpd_12.toml) was not run again on them; its figures are from the views in their earlier form, whose values are the same
 - The own recheck of the views (make sram-recheck), at the slews that each view states for its constraints: every read delay passes, and every transition but two of the 2 kbyte macro's (dout0 fall at ss, 6.4%; rise transition at ff, 5.1%). Every setup and hold passes at tt, every hold at ff. Misses: at ss 15 of the 1 kbyte macro's 20 constraints and at ff 7 of the 2 kbyte macro's setups, all but one in the recheck's write in which every input moves at its own setup or hold at once (the characterization moves one pin a trial); the 1 kbyte macro's addr0 fall setup at ss in a write, since addr0 was characterized in reads only; the minimum high time at ss and tt, whose trial writes row 0 while the recheck writes the last row; and the minimum low time and period at every corner, which the recheck judges by data settled before the next rising edge. The block's margins at the SRAM inputs (setup +2.564 ns at ss, hold +0.125 ns at ff, clock phases of 5.56 ns) are far from these (run record SRAM characterization)
 - SRAM setup and hold trials are not monotonic near some edges: the addr0
