@@ -154,12 +154,14 @@ def read_grid(setup, pool, slews=None):
 
 # pass or fail trials of one operation
 
-def trial(setup, pin, check, offset, period=None, high=None, low=None, name=None):
+def trial(setup, pin, check, offset, period=None, high=None, low=None, name=None, last_row=False):
     """Runs a bench and says whether the macro did what it should.
 
     pin and check name an input and setup or hold, and offset is its edge before (setup)
     or after (hold) the rising clock edge of the cycle under test, in ns. pin "period",
     "high" and "low" run a write and a read at a short period or clock phase instead.
+    A write (web0, din0, wmask0 and the clock limits) goes to row 0, or with last_row to
+    the last row, which starts with the complement of row 0's word and gets that word.
     """
     corner = setup.corner
     bench = Bench(setup.macro, corner, period or BENCH_PERIOD[corner], BENCH_CLOCK_SLEW[corner], INPUT_SLEW[corner])
@@ -196,14 +198,16 @@ def trial(setup, pin, check, offset, period=None, high=None, low=None, name=None
             bench.set("csb0", setup.vdd, tested, -offset)
         expected = complement
     else:
+        address = top if last_row else 0
+        new_word, old_word = (PATTERN, complement) if last_row else (complement, PATTERN)
         skip = (pin,) if pin in ("web0", "din0", "wmask0") else ()
-        bench.operation(tested, write=True, address=0, data=complement, skip=skip)
+        bench.operation(tested, write=True, address=address, data=new_word, skip=skip)
         if pin == "web0":
             bench.set("web0", setup.vdd if check == "setup" else 0.0, tested)
             bench.set("web0", 0.0 if check == "setup" else setup.vdd, tested, offset if check == "setup" else -offset)
         elif pin == "din0":
             for bit in range(BITS):
-                new, old = setup.vdd * word(complement, bit), setup.vdd * word(PATTERN, bit)
+                new, old = setup.vdd * word(new_word, bit), setup.vdd * word(old_word, bit)
                 if check == "setup":
                     bench.set(f"din0[{bit}]", old, tested)
                     bench.set(f"din0[{bit}]", new, tested, offset)
@@ -218,8 +222,8 @@ def trial(setup, pin, check, offset, period=None, high=None, low=None, name=None
                 else:
                     bench.set(f"wmask0[{bit}]", setup.vdd, tested)
                     bench.set(f"wmask0[{bit}]", 0.0, tested, -offset)
-        bench.operation(last, address=0)
-        expected = complement
+        bench.operation(last, address=address)
+        expected = new_word
 
     stop = bench.falls[last] + max((bench.rises[1] - bench.rises[0]) / 2, JUDGED_AFTER[corner])
     label = name or f"{pin}_{check}_{offset:+.4f}"

@@ -125,3 +125,19 @@ sram-vectors-check:
 	diff $(SRAM_BUILD)/vectors.toml $(SRAM_BUILD)/vectors.committed.toml && echo "PASS  signoff/sram_views.toml holds the vectors of sram/vectors.py"
 
 .PHONY: sram-vectors-check
+
+# Trials of each view's clock limits above their bisected edges, at row 0 and at the last row
+# (sram/clock_scan.py): about 130 trials a macro and corner, two to seven minutes each at ss
+# and ff on a loaded machine. At ff only the high time is scanned. The tables in
+# sram/results/clock_scan/ are its output; no view reads them.
+SRAM_SCAN_JOBS ?= 4
+SRAM_SCAN_KINDS = high,low,period
+SRAM_SCAN_KINDS_ff_n40C_1v95 = high
+sram-clock-scan:
+	$(foreach macro,$(SRAM_MACROS),$(foreach corner,$(SRAM_CORNERS), \
+	    python3 sram/clock_scan.py $(macro) $(corner) --results sram/results/$(macro)_$(corner).json \
+	        --work $(SRAM_BUILD)/scan/$(macro)/$(corner) --jobs $(SRAM_SCAN_JOBS) \
+	        --kinds $(or $(SRAM_SCAN_KINDS_$(corner)),$(SRAM_SCAN_KINDS)) \
+	        --out sram/results/clock_scan/$(macro)_$(corner).txt || exit 1;))
+
+.PHONY: sram-clock-scan
