@@ -147,3 +147,13 @@ stands beside this table.
      - 0
      - 6.3501e+05 (sign-off's figure), ECO 1.1 and two buf_4
      - SRAM path classes 1.2
+   * - 2026-12-25
+     - releases 1.0, 1.1 and 1.2 signed off again, working build
+     - whole sign-offs (1.0, 1.1 PASS; 1.2 OPEN on its pending rows)
+     - +0.280 (1.0, 1.1); +0.164 (1.2; func, ss)
+     - 0
+     - +0.028, +0.030, +0.030 (shift, ff)
+     - as their layouts
+     - 0
+     - as their layouts
+     - Releases signed off again, and the SRAM views' open checks tried again
