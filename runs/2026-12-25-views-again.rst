@@ -193,3 +193,20 @@ the high time (the last row, at ss and tt) are not these: every last-row
 trial here passed at the views' high times. The block's clock phases are
 5.56 ns and its period 11.111 ns, above every failing width by more than
 2.3 ns (the 2 kbyte macro's low time at ss, 3.2438 ns).
+
+The recheck's two read-table misses
+-----------------------------------
+
+Read again from the recheck's output of 2026-12-25 (run record SRAM
+characterization): both misses, the 2 kbyte macro's dout0 fall at ss (view
+3.8022 ns, ngspice 4.0460 ns) and its rise transition at ff (view 0.8903 ns,
+ngspice 0.8471 ns), are at dout0[31]. ``read_grid`` in sram/characterize.py
+loads each bit by its position (the load of bit n is the (n mod 4)-th of
+2, 6, 12 and 25 fF) and takes each table column as the slowest of its own
+eight bits, so the 12 fF column holds bits 2, 6, ..., 30 only; the recheck
+loads all 32 bits with the point's 12 fF, and bit 31 was characterized at
+25 fF only. The fall after the rising edge is the arc that takes dout0 back
+to 0 when the bit lines precharge; a later fall than the view's gives the
+read registers more hold margin, not less. The remedy is four read benches
+for each clock slew with the loads rotated, so that every bit is read at
+every load; it was not run.
