@@ -97,11 +97,13 @@ file, which lists three corners. ``signoff run ... --only arcs``, started
    10:43  logic done (102 minutes, 637 ns of simulated time); four arcs decks start,
           each two transient runs of 550 ns (arcs1-0 to arcs1-3)
    13:33  no arcs deck has written the output of its first transient (2 h 50 min)
+   13:42  arcs1-0 writes the output of its first transient (2 h 58 min); its second
+          transient and the other three decks go on
 
 The run was left going at the end of this record's work, at a lower
 priority than the runs above for most of its time; its verdict is not in
-this record. No deck finished the first of its two transients in 2 hours
-50 minutes, so one macro at one corner needs well over five hours for arcs
+this record. The first deck took 2 hours 58 minutes for the first of its two
+transients, so one macro at one corner needs well over five hours for arcs
 at this load, and the whole configuration, with 24 decks at
 most 15 at a time, two rounds of that after its logic benches. arcs stays
 open on its tool row in signoff/pending, with the ngspice recheck standing
