@@ -52,7 +52,7 @@ check open (below). State:
 | tt views against the kit's typical view | sram/compare_kit.py, `make sram-compare` | read 4 to 7 times the kit's constant, explained in the run record |
 | Own recheck in ngspice at one grid point of each arc | sram/recheck.py, `make sram-recheck`, `make sram-recheck-bad` | run at ss, tt and ff at the slews that the views state: 31, 48 and 42 of 56 arcs pass; every read delay, every setup and hold at tt and every hold at ff passes; misses listed below |
 | Clock limits tried again above their bisected edges, at row 0 and at the last row | sram/clock_scan.py, `make sram-clock-scan`, sram/results/clock_scan/ | trials at and above some views' high time, low time and period fail, all at row 0 (below); the views are unchanged |
-| Sign-off of the views | signoff/sram_views.toml | third whole run (2026-12-25): lock, rebuilt, liberty and logic (384 of 384) pass; reference not applicable (the kit has no tables at these corners); arcs, open on a tool row of signoff/pending, was not concluded (that run was stopped after 2 h 50 min with no arcs deck finished). Tried again on 2026-12-25: a configuration of the 1 kbyte macro at tt alone (build/explore) ran its four arcs decks for 2 h 50 min without finishing the first of their two transients (run record Releases signed off again). Earlier runs and the cause of their unread benches: run record SRAM characterization. The ngspice recheck stands in for arcs |
+| Sign-off of the views | signoff/sram_views.toml | third whole run (2026-12-25): lock, rebuilt, liberty and logic (384 of 384) pass; reference not applicable (the kit has no tables at these corners); arcs, open on a tool row of signoff/pending, was not concluded (that run was stopped after 2 h 50 min with no arcs deck finished). Tried again on 2026-12-25: a configuration of the 1 kbyte macro at tt alone (build/explore) ran its four arcs decks side by side, and the first of them took 2 h 58 min for the first of its two transients (run record Releases signed off again). Earlier runs and the cause of their unread benches: run record SRAM characterization. The ngspice recheck stands in for arcs |
 | Release 1.2 constraints (the SRAMs' 10% derate dropped, 5% OCV kept) and configuration | eco/1.2/, flow/rel12.mk, signoff/dpd_12.toml | whole run again on 2026-12-25 (`make signoff-1.2`) on the views with one-point constraint tables: SIGNOFF OPEN, 29 passed; open only on its rows of signoff/pending: electrical (SRAM output slews at every corner), rebuilt (handoff/1.2 not committed) and record (no row in runs/signoff.csv). Setup +0.164 ns, hold +0.030 ns; frozen, goals, DRC and LVS pass; no note that SRAM paths are estimates (run records SRAM path classes 1.2 and Releases signed off again) |
 | ECO of 1.2 on the routed 1.1 layout: a buf_4 at dout0[6] and dout0[2] of the weights SRAM | flow/eco_12_read.tcl, flow/rel12_plan.tcl, `make rel12-eco` | read class at ss from -0.380 to +0.164 ns; two cells added, four nets rerouted |
 | SRAM path classes at ss, tt and ff in both modes, kit view against the new views, before and after the ECO | scripts/sram_paths.py, `make sram-paths`, `make sram-paths-1.2` | run record SRAM path classes 1.2 |
@@ -132,7 +132,7 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
   whole sign-off ran again on 2026-12-25 on the views with one-point
   constraint tables: SIGNOFF OPEN, 29 passed, open only on its three pending
   rows (electrical, rebuilt, record), setup +0.164 ns, hold +0.030 ns
-- The views' own sign-off: logic passes 384 of 384 since the netlist's supply node was renamed (sign-off's decks set `.param vdd`, which ngspice put in place of a node named vdd) and port 1 got vectors. arcs stopped in earlier runs with "no delay could be simulated"; in the third whole run it went on to simulate, and that run was stopped after 2 hours 50 minutes with no arcs deck finished. Tried again on 2026-12-25: a configuration of the 1 kbyte macro at tt alone ran its four arcs decks for 2 hours 50 minutes without finishing the first of their two transients, so a whole run needs the logic benches' 105 minutes and then two rounds of arcs decks of several hours each (run record Releases signed off again).It stays a tool row in signoff/pending, and the recheck stands in for it (run records SRAM characterization and Releases signed off again)
+- The views' own sign-off: logic passes 384 of 384 since the netlist's supply node was renamed (sign-off's decks set `.param vdd`, which ngspice put in place of a node named vdd) and port 1 got vectors. arcs stopped in earlier runs with "no delay could be simulated"; in the third whole run it went on to simulate, and that run was stopped after 2 hours 50 minutes with no arcs deck finished. Tried again on 2026-12-25: a configuration of the 1 kbyte macro at tt alone ran its four arcs decks side by side, and the first of them took 2 hours 58 minutes for the first of its two transients, so a whole run needs the logic benches' 105 minutes and then two rounds of arcs decks of several hours each (run record Releases signed off again).It stays a tool row in signoff/pending, and the recheck stands in for it (run records SRAM characterization and Releases signed off again)
 - The own recheck of the views (make sram-recheck), at the slews that each view states for its constraints: every read delay passes, and every transition but two of the 2 kbyte macro's (dout0 fall at ss, 6.4%; rise transition at ff, 5.1%). Both misses are at dout0[31], and the read grid loads each bit by its position (bit modulo 4 picks one of the four loads), so the 12 fF column of a table holds bits 2, 6, ..., 30 only, while the recheck loads all 32 bits alike; bit 31 was characterized at 25 fF only. The remedy is four read benches a clock slew with the loads rotated, so that every bit is read at every load. Every setup and hold passes at tt, every hold at ff. Misses: at ss 15 of the 1 kbyte macro's 20 constraints and at ff 7 of the 2 kbyte macro's setups, all but one in the recheck's write in which every input moves at its own setup or hold at once (the characterization moves one pin a trial; its write trials at the last row pass at the 1 kbyte macro's setups at ss, so the row alone is not the cause); the 1 kbyte macro's addr0 fall setup at ss in a write, since addr0 was characterized in reads only; the minimum high time at ss and tt, which the recheck tries with a write into the last row; and the minimum low time and period at every corner, which the recheck judges by data settled before the next rising edge. The block's margins at the SRAM inputs (setup +2.564 ns at ss, hold +0.125 ns at ff, clock phases of 5.56 ns) are far from these (run record SRAM characterization)
 - The views' clock limits are bisected, and their trials are not monotonic: `make sram-clock-scan` (sram/clock_scan.py) tried them again at 20 ps steps (40 ps for the period) up to 0.4 ns (0.8 ns) above each edge, at row 0 and at the last row. Every trial that failed at or above a view's value wrote row 0, the characterization's own row: the high time fails at the view's own value (the bisected edge plus 10 ps) for the 1 kbyte macro at ss and ff and the 2 kbyte macro at tt and ff, and at widths up to 0.9614 ns against the 2 kbyte macro's 0.8514 ns at tt; the 1 kbyte macro's period at ss at 6.512 and 6.542 ns (view 6.512); the 2 kbyte macro's high time at ss at 1.4575 ns (view 1.4475), its low time at ss at 3.1638 to 3.2438 ns (view 3.1538) and its period at tt at 3.79 and 3.83 ns (view 3.76). At ff only the high time was scanned. The views still state the bisected values; the remedy is a finer scan over a wider span and a value above the last failing trial, or the cause in the macro's self-timed write, which was not analysed. The block's clock phases of 5.56 ns and period of 11.111 ns are far above every failing width (sram/results/clock_scan/, run record Releases signed off again)
 - SRAM setup and hold trials are not monotonic near some edges: the addr0
