@@ -1936,6 +1936,7 @@ module dpd_tb;
       "offset_slip": run_offset_slip();
       "two_steps":   run_two_steps();
       "cases":       run_cases();
+      "start_busy":  run_start_busy();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -547,6 +547,13 @@
       expect_fifo_drained($sformatf("core reset %0d cycles into a read", delay));
     end
     expect_reset_values("after the sweeps");
+
+    // START placements from the reset state
+    step("START placements after the sweeps");
+    clear_calibration();
+    calibrate(12);
+    run_limit = $realtime + 8.0e6;
+    start_busy_placements();
   endtask
 
   task automatic run_reset_fb();
@@ -1426,6 +1433,542 @@
     checked_adaptation(1, result, done);
   endtask
 
+  // START around the end of BUSY
+  localparam int ENDING_DONE         = 0;
+  localparam int ENDING_STEP_CHANGED = 1;
+  localparam int ENDING_FB_RESET     = 2;
+  localparam int ENDING_SLIP         = 3;
+  localparam int ENDING_FIFO_TIMEOUT = 4;
+  localparam int ENDING_LAG_EDGE     = 5;
+
+  localparam int TRIAL_COARSE = 0;
+  localparam int TRIAL_PROBE  = 1;
+  localparam int TRIAL_PLACE  = 2;
+
+  localparam int BRACKET_EDGES = 24;
+  localparam int BUSY_LAG_OFFSET = 380;
+
+  longint busy_expected_count = 0;
+  bit     busy_running = 1'b0;
+  longint busy_bracket_cycles = 0;
+  int     busy_peak = -1;
+  longint busy_fraction = 0;
+
+  function automatic string ending_name(int ending);
+    case (ending)
+      ENDING_DONE:         return "an adaptation";
+      ENDING_STEP_CHANGED: return "a STEP_CHANGED abort";
+      ENDING_FB_RESET:     return "an FB_RESET abort";
+      ENDING_SLIP:         return "a SLIP abort";
+      ENDING_FIFO_TIMEOUT: return "a FIFO_TIMEOUT abort";
+      default:             return "a LAG_EDGE abort";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] ending_event(int ending);
+    case (ending)
+      ENDING_DONE:         return 32'h1 << EV_DONE;
+      ENDING_STEP_CHANGED: return 32'h1 << EV_STEP_CHANGED;
+      ENDING_FB_RESET:     return 32'h1 << EV_FB_RESET;
+      ENDING_SLIP:         return 32'h1 << EV_SLIP;
+      ENDING_FIFO_TIMEOUT: return 32'h1 << EV_FIFO_TIMEOUT;
+      default:             return 32'h1 << EV_LAG_EDGE;
+    endcase
+  endfunction
+
+  // the bench sets off these two itself, at a cycle of its choice
+  function automatic bit ending_triggered(int ending);
+    return ending == ENDING_FB_RESET || ending == ENDING_SLIP;
+  endfunction
+
+  // phase of the last busy cycle; the capture-start check may end FLUSH or CAPTURE
+  function automatic bit last_phase_expected(int ending, int phase);
+    case (ending)
+      ENDING_DONE:         return phase == PHASE_UPDATE;
+      ENDING_STEP_CHANGED: return phase == PHASE_FLUSH || phase == PHASE_CAPTURE;
+      ENDING_FIFO_TIMEOUT: return phase == PHASE_FLUSH;
+      ENDING_LAG_EDGE:     return phase == PHASE_ALIGN;
+      default:             return phase == PHASE_CAPTURE;
+    endcase
+  endfunction
+
+  function automatic string placement_name(int offset, string ending_text);
+    if (offset == -1)
+      return $sformatf("START in the last busy cycle of %s", ending_text);
+    if (offset < 0)
+      return $sformatf("START %0d cycles before the last busy cycle of %s", -offset - 1, ending_text);
+    if (offset == 0)
+      return $sformatf("START in the first idle cycle after %s", ending_text);
+    return $sformatf("START %0d cycles after BUSY fell at the end of %s", offset, ending_text);
+  endfunction
+
+  // BLOCK_COUNT is read BRACKET_EDGES apb_clk edges before and after the access. The spacing is
+  // 54 core_clk cycles and 6 ps, and a later edge never executes earlier, so when both reads give
+  // their expected counts the access between them executed in its target cycle.
+  // The start_busy tasks step through clock edges instead of using wait on apb_edges or cycle,
+  // because such a wait made every run of the bench a third slower in Verilator.
+  task automatic bracketed_access(input longint target, input longint start_edge, input bit write,
+                                  input logic [15:0] address, input logic [31:0] data,
+                                  output logic [31:0] read_data, output bit placed);
+    logic [31:0] count_first, count_last;
+    bit          slave_error, completed;
+
+    placed = 1'b1;
+    while (apb_edges < start_edge - BRACKET_EDGES - 1)
+      @(posedge apb_clk);
+    apb_access(1'b0, REG_BLOCK_COUNT, 32'h0, count_first, slave_error, completed);
+    if (!completed || slave_error || apb_start_edge != start_edge - BRACKET_EDGES
+        || count_first != 32'(count_at(target - busy_bracket_cycles)))
+      placed = 1'b0;
+
+    while (apb_edges < start_edge - 1)
+      @(posedge apb_clk);
+    apb_access(write, address, data, read_data, slave_error, completed);
+    if (!completed || slave_error || apb_start_edge != start_edge)
+      placed = 1'b0;
+
+    while (apb_edges < start_edge + BRACKET_EDGES - 1)
+      @(posedge apb_clk);
+    apb_access(1'b0, REG_BLOCK_COUNT, 32'h0, count_last, slave_error, completed);
+    if (!completed || slave_error || apb_start_edge != start_edge + BRACKET_EDGES
+        || count_last != 32'(count_at(target + busy_bracket_cycles)))
+      placed = 1'b0;
+
+    if (!placed)
+      note($sformatf("access meant for cycle %0d (count %0d) not confirmed: BLOCK_COUNT %0d and %0d, expected %0d and %0d",
+                     target, count_at(target), count_first, count_last, count_at(target - busy_bracket_cycles),
+                     count_at(target + busy_bracket_cycles)));
+  endtask
+
+  // the edge must leave room for the first bracket read after an idle bus
+  task automatic busy_edge(input longint target, output longint start_edge);
+    find_edge(target, start_edge);
+    if (start_edge >= 0 && start_edge - BRACKET_EDGES < apb_edges + 10)
+      start_edge = -1;
+  endtask
+
+  // the clock generator keeps its edge times while the clock is stopped, so the clock is released
+  // between a falling and a rising slot, or its phase would turn by half a period and move the
+  // SLIP by a cycle (this run sets no frequency offset)
+  task automatic resume_feedback();
+    real position;
+    if (!fb_stopped)
+      return;
+    position = ($realtime - fb_phase) / core_period;
+    position -= $floor(position);
+    #((position < 0.75 ? 0.75 - position : 1.75 - position) * core_period);
+    fb_stopped = 1'b0;
+  endtask
+
+  // one to three eighths of a cycle after the core_clk edge, as far as possible from an fb_clk edge
+  function automatic realtime trigger_delay();
+    real     slot, distance, best_distance = -1.0;
+    realtime best = core_period / 4.0;
+    for (int eighth = 1; eighth <= 3; eighth++) begin
+      slot = (core_rise_time + core_period * real'(eighth) / 8.0 - fb_phase) / (core_period / 2.0);
+      distance = slot - $floor(slot);
+      distance = (distance < 0.5) ? distance : 1.0 - distance;
+      if (distance > best_distance) begin
+        best_distance = distance;
+        best = core_period * real'(eighth) / 8.0;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic busy_trigger(input int ending, input longint at_cycle);
+    while (cycle < at_cycle - 1 && !finished)
+      @(negedge core_clk);
+    @(posedge core_clk);
+    #(trigger_delay());
+    if (cycle != at_cycle)
+      error($sformatf("%s meant for cycle %0d set off in cycle %0d", ending_name(ending), at_cycle, cycle));
+    if (ending == ENDING_FB_RESET)
+      fb_reset(FB_RESET_MIN);
+    else
+      fb_stopped = 1'b1;
+  endtask
+
+  task automatic find_capture(output longint start);
+    longint limit = cycle + 3 * BLOCK;
+    capture_start = -1;
+    while (capture_start < 0 && cycle < limit && !finished)
+      poll_status();
+    start = capture_start;
+    if (start < 0)
+      error("capture of the adaptation not seen by the STATUS polls");
+  endtask
+
+  // one adaptation that ends in the given way, either polled to its end or with one timed access
+  // at reference + offset, the offset taken from the candidates in their order
+  task automatic busy_trial(input int ending, input int mode, input longint candidates [$],
+                            output longint reference, output longint offset, output logic [31:0] status,
+                            output bit placed, output bit ended, output longint low, output longint high);
+    longint      boundary = -1;
+    longint      first, start_edge, target, limit;
+    logic [31:0] events, data;
+    bit          exact;
+
+    reference = -1;
+    offset = 0;
+    status = '0;
+    placed = 1'b0;
+    ended = 1'b0;
+    low = 0;
+    high = 0;
+    start_edge = -1;
+
+    // vehicle
+    if (!busy_running) begin
+      if (ending == ENDING_FIFO_TIMEOUT) begin
+        fb_stopped = 1'b1;
+        wait_cycles(16);
+      end
+      clear_events();
+      reset_tracker();
+
+      // the flush and restart end before the next boundary, so the START is written early in a block,
+      // and a block is chosen in which a candidate has an apb_clk edge
+      if (!ending_triggered(ending) && ending != ENDING_DONE && mode != TRIAL_COARSE) begin
+        clear_calibration();
+        calibrate(12);
+        first = cycle - count_at(cycle) + ((count_at(cycle) <= 1500) ? BLOCK : 2 * BLOCK);
+        boundary = -1;
+        for (int block = 0; block < 4 && boundary < 0; block++)
+          foreach (candidates[i]) begin
+            busy_edge(first + block * BLOCK + candidates[i], start_edge);
+            if (start_edge >= 0) begin
+              boundary = first + block * BLOCK;
+              break;
+            end
+          end
+        if (boundary < 0)
+          boundary = first;
+        if (boundary - BLOCK > cycle)
+          wait_cycles(boundary - BLOCK - cycle);
+      end else if (!ending_triggered(ending) && ending != ENDING_DONE) begin
+        wait_count(0, 1500);
+      end
+      write_reg(REG_CTRL, CTRL_START);
+      if (!ending_triggered(ending) && ending != ENDING_DONE) begin
+        if (count_at(apb_end_cycle) > 1600 || count_at(apb_start_cycle) > count_at(apb_end_cycle))
+          error($sformatf("START for %s executed too late in its block (counts %0d to %0d)",
+                          ending_name(ending), count_at(apb_start_cycle), count_at(apb_end_cycle)));
+        boundary = apb_end_cycle - count_at(apb_end_cycle) + BLOCK;
+      end
+    end else begin
+      reset_tracker();
+    end
+    busy_running = 1'b0;
+
+    // reference
+    case (ending)
+      ENDING_DONE, ENDING_LAG_EDGE: begin
+        find_capture(reference);
+        if (boundary >= 0 && reference != boundary)
+          note($sformatf("capture started in cycle %0d, not at the boundary in cycle %0d", reference, boundary));
+      end
+      ENDING_STEP_CHANGED, ENDING_FIFO_TIMEOUT:
+        reference = boundary;
+      default:
+        find_capture(first);
+    endcase
+
+    if (mode == TRIAL_COARSE) begin
+      if (ending_triggered(ending))
+        reference = first + 300;
+      low = NEVER;
+      high = NEVER;
+      limit = cycle + adaptation_bound();
+      fork
+        if (ending_triggered(ending))
+          busy_trigger(ending, reference);
+        while (high == NEVER && !finished) begin
+          poll_status();
+          exact = latency_low[apb_position] >= 0 && latency_low[apb_position] == latency_high[apb_position];
+          if (seen_phase != PHASE_IDLE)
+            low = exact ? exec_estimate() - 2 : apb_start_cycle;
+          else
+            high = exact ? exec_estimate() + 2 : apb_end_cycle;
+          if (cycle > limit) begin
+            error($sformatf("%s did not end within %0d cycles", ending_name(ending), adaptation_bound()));
+            break;
+          end
+        end
+      join
+      if (low == NEVER || high == NEVER) begin
+        error($sformatf("polls did not see BUSY fall at the end of %s", ending_name(ending)));
+        low = reference;
+        high = reference;
+      end
+      low -= reference;
+      high -= reference;
+    end else begin
+      // timed access
+      if (ending_triggered(ending)) begin
+        calibrate_before(cycle);
+        for (longint at_cycle = cycle + 150; at_cycle < cycle + 600 && start_edge < 0; at_cycle++) begin
+          busy_edge(at_cycle + candidates[0], start_edge);
+          if (start_edge >= 0) begin
+            reference = at_cycle;
+            offset = candidates[0];
+          end
+        end
+      end else begin
+        calibrate_before(reference + candidates[0]);
+        start_edge = -1;
+        foreach (candidates[i])
+          if (start_edge < 0) begin
+            busy_edge(reference + candidates[i], start_edge);
+            offset = candidates[i];
+          end
+      end
+      target = reference + offset;
+      if (start_edge >= 0)
+        fork
+          if (ending_triggered(ending))
+            busy_trigger(ending, reference);
+          bracketed_access(target, start_edge, mode == TRIAL_PLACE, mode == TRIAL_PLACE ? REG_CTRL : REG_STATUS,
+                           CTRL_START, status, placed);
+        join
+      if (mode == TRIAL_PLACE)
+        read_reg(REG_STATUS, status);
+    end
+
+    // vehicle outcome
+    // a placed START follows the end of the vehicle, and the feedback clock returns at once, so
+    // that an adaptation started by it can run to DONE
+    if (mode == TRIAL_PLACE && placed) begin
+      resume_feedback();
+    end else begin
+      wait_idle(adaptation_bound());
+      resume_feedback();
+    end
+    if (mode == TRIAL_PLACE && !placed) begin
+      note($sformatf("no START placed in %s, candidates from %0d cycles after the reference", ending_name(ending), candidates[0]));
+      wait_settled(adaptation_bound());
+      clear_events();
+      read_reg(REG_ADAPT_COUNT, data);
+      busy_expected_count = longint'(data);
+      return;
+    end
+    read_events(events);
+    if (events != 0)
+      write_reg(REG_EVENTS, events);
+    ended = events == ending_event(ending);
+    if (!ended)
+      error($sformatf("%s ended with EVENTS%s, expected%s", ending_name(ending), event_names(events),
+                      event_names(ending_event(ending))));
+    if (ending == ENDING_SLIP) begin
+      read_reg(REG_FIFO_STATUS, data);
+      if (!data[1])
+        error($sformatf("SLIP with fb_clk_i stopped left FIFO_STATUS %08h, expected UNDERFLOW", data));
+      write_reg(REG_FIFO_STATUS, 32'h3);
+    end
+    if (ending == ENDING_DONE)
+      busy_expected_count++;
+    read_reg(REG_ADAPT_COUNT, data);
+    if (longint'(data) != busy_expected_count) begin
+      error($sformatf("ADAPT_COUNT reads %0d after %s, expected %0d", data, ending_name(ending), busy_expected_count));
+      busy_expected_count = longint'(data);
+    end
+    if (mode == TRIAL_PROBE && !placed)
+      note($sformatf("no STATUS probe placed in %s, candidates from %0d cycles after the reference", ending_name(ending), candidates[0]));
+  endtask
+
+  // last busy cycle, then the START placements
+  task automatic run_busy_ending(input int ending, input int places [$]);
+    longint      candidates [$];
+    longint      reference, offset, low, high, coarse_low, coarse_high, middle, target, count_after;
+    logic [31:0] status, events, data, low_status, high_status;
+    bit          placed, ended, low_seen, high_seen, started;
+    bit          covered [$];
+    int          remaining;
+
+    // settle an adaptation left running, where the next one must start afresh
+    if (busy_running && !ending_triggered(ending)) begin
+      busy_running = 1'b0;
+      wait_settled(adaptation_bound());
+      expect_events(32'h1 << EV_DONE, "adaptation started by the last placement");
+      busy_expected_count++;
+      expect_reg(REG_ADAPT_COUNT, 32'(busy_expected_count), "adaptation started by the last placement");
+    end
+
+    step($sformatf("end of %s", ending_name(ending)), 4.0e6);
+    busy_trial(ending, TRIAL_COARSE, candidates, reference, offset, status, placed, ended, coarse_low, coarse_high);
+    low = coarse_low;
+    high = coarse_high;
+    note($sformatf("polls put the end of %s after %0d and by %0d cycles from its reference", ending_name(ending), low, high));
+    if (ending == ENDING_DONE) begin
+      read_reg(REG_ALIGN_A, data);
+      busy_peak = int'(($signed(data) + 512) >>> 10);
+      busy_fraction = longint'($signed(data)) - 1024 * longint'(busy_peak);
+      note($sformatf("ALIGN_A %0d, peak at lag %0d with fraction %0d", $signed(data), busy_peak, busy_fraction));
+    end
+
+    // bisection with timed STATUS reads, until both sides of the edge are seen
+    low_seen = 1'b0;
+    high_seen = 1'b0;
+    for (int trial = 0; trial < 14 && !(high - low == 1 && low_seen && high_seen) && !finished; trial++) begin
+      candidates.delete();
+      if (high - low > 1) begin
+        middle = low + (high - low) / 2;
+        for (longint distance = 0; distance < high - low; distance++) begin
+          if (middle + distance > low && middle + distance < high)
+            candidates.push_back(middle + distance);
+          if (distance > 0 && middle - distance > low && middle - distance < high)
+            candidates.push_back(middle - distance);
+        end
+      end else begin
+        if (!low_seen)
+          candidates.push_back(low);
+        if (!high_seen)
+          candidates.push_back(high);
+      end
+      busy_trial(ending, TRIAL_PROBE, candidates, reference, offset, status, placed, ended, coarse_low, coarse_high);
+      if (!placed || !ended)
+        continue;
+      if (status_phase(status) != PHASE_IDLE) begin
+        if (offset >= high) begin
+          high = offset + 16;
+          high_seen = 1'b0;
+        end
+        low = offset;
+        low_seen = 1'b1;
+        low_status = status;
+      end else begin
+        if (offset <= low) begin
+          low = offset - 16;
+          low_seen = 1'b0;
+        end
+        high = offset;
+        high_seen = 1'b1;
+        high_status = status;
+      end
+    end
+    if (!(high - low == 1 && low_seen && high_seen)) begin
+      error($sformatf("last busy cycle of %s not located: between %0d and %0d cycles from the reference", ending_name(ending), low, high));
+      return;
+    end
+    note($sformatf("last busy cycle of %s is %0d cycles from its reference, STATUS %08h (%s) there and %08h after it",
+                   ending_name(ending), low, low_status, phase_name(status_phase(low_status)), high_status));
+    if (!last_phase_expected(ending, status_phase(low_status)))
+      error($sformatf("last busy cycle of %s shows %s", ending_name(ending), phase_name(status_phase(low_status))));
+
+    // placements, in cycles from the first idle cycle
+    foreach (places[i])
+      covered.push_back(1'b0);
+    remaining = places.size();
+    for (int trial = 0; trial < places.size() + 8 && remaining > 0 && !finished; trial++) begin
+      step($sformatf("START near the end of %s, trial %0d", ending_name(ending), trial), 4.0e6);
+      candidates.delete();
+      foreach (places[i])
+        if (!covered[i])
+          candidates.push_back(high + places[i]);
+      busy_trial(ending, TRIAL_PLACE, candidates, reference, offset, status, placed, ended, coarse_low, coarse_high);
+      target = reference + offset;
+      offset -= high;
+      started = status_phase(status) != PHASE_IDLE;
+      if (!placed)
+        continue;
+      foreach (places[i])
+        if (places[i] == offset && !covered[i]) begin
+          covered[i] = 1'b1;
+          remaining--;
+        end
+      note($sformatf("%s: cycle %0d (count %0d), STATUS %08h after it",
+                     placement_name(int'(offset), ending_name(ending)), target, count_at(target), status));
+
+      if (offset >= 0) begin
+        if (!started)
+          error($sformatf("%s (cycle %0d) started nothing: STATUS reads %08h (%s) after it, expected LATCH or FLUSH",
+                          placement_name(int'(offset), ending_name(ending)), target, status, phase_name(status_phase(status))));
+        busy_running = started;
+      end else begin
+        wait_settled(adaptation_bound());
+        read_events(events);
+        if (events != 0)
+          write_reg(REG_EVENTS, events);
+        read_reg(REG_ADAPT_COUNT, data);
+        count_after = longint'(data);
+        if (started || events[5:0] != 0 || count_after != busy_expected_count)
+          error($sformatf("%s (cycle %0d) started an adaptation: STATUS %08h (%s) just after it, then EVENTS%s and ADAPT_COUNT %0d, expected IDLE, no event and ADAPT_COUNT %0d",
+                          placement_name(int'(offset), ending_name(ending)), target, status, phase_name(status_phase(status)),
+                          event_names(events), count_after, busy_expected_count));
+        busy_expected_count = count_after;
+      end
+    end
+    foreach (places[i])
+      if (!covered[i])
+        error($sformatf("no %s was placed", placement_name(places[i], ending_name(ending))));
+  endtask
+
+  // needs the state of a core reset: LOADED low, ADAPT_COUNT 0, EVENTS clear and the sequencer idle
+  task automatic start_busy_placements();
+    cplx_t       gain;
+    int          lag_offset, fraction;
+    real         phase;
+    int          endings [6] = '{ENDING_STEP_CHANGED, ENDING_DONE, ENDING_FB_RESET, ENDING_SLIP,
+                                 ENDING_FIFO_TIMEOUT, ENDING_LAG_EDGE};
+    int          places [$];
+
+    busy_expected_count = 0;
+    busy_running = 1'b0;
+    busy_peak = -1;
+    busy_fraction = 0;
+    busy_bracket_cycles = longint'($floor(real'(BRACKET_EDGES) * apb_period / core_period + 0.5));
+
+    // white traffic keeps one sharp peak in windows of 16 samples, and MU_SHIFT 31 leaves every
+    // weight unchanged, so the identity stays the active set
+    traffic = TRAFFIC_UNIFORM;
+    valid_percent = 100;
+    configure(16, BUSY_LAG_OFFSET, 31);
+
+    foreach (endings[i]) begin
+      places.delete();
+      case (endings[i])
+        ENDING_DONE: begin
+          // the amplifier fraction cancels the phase of fb_clk_i after dac_clk_o, so that the
+          // correlation peak falls on one lag and no noise lag comes close to it
+          phase = (fb_phase - core_period / 2.0) / core_period;
+          fraction = int'($floor(1024.0 * (phase - $floor(phase)) + 0.5)) % 1024;
+          closed_loop(3, 0.95, 0.1, -0.25, 0.05, 384, fraction, 1.0, gain);
+          for (int offset = -4; offset <= 2; offset++)
+            places.push_back(offset);
+        end
+        ENDING_LAG_EDGE: begin
+          // the runner-up lag lies beyond the window edge that holds the peak
+          lag_offset = (busy_fraction >= 0) ? busy_peak - 31 : busy_peak;
+          if (busy_peak < 0 || lag_offset < 0 || lag_offset > 400)
+            error($sformatf("peak at lag %0d cannot be put on a window edge", busy_peak));
+          configure(16, lag_offset, 31);
+          places.push_back(-1);
+        end
+        default:
+          places.push_back(-1);
+      endcase
+      run_busy_ending(endings[i], places);
+    end
+    configure(16, BUSY_LAG_OFFSET, 31);
+
+    step("after the placements");
+    if (busy_running) begin
+      busy_running = 1'b0;
+      wait_settled(adaptation_bound());
+      busy_expected_count++;
+    end
+    wait_settled(4096);
+    expect_reg(REG_STATUS, 32'h0, "idle after the placements", 32'h0000_000f);
+    expect_events(32'h0, "after the placements");
+    expect_reg(REG_ADAPT_COUNT, 32'(busy_expected_count), "adaptations counted");
+    check_step_words(3, identity_set(), "step 3 after updates at MU_SHIFT 31");
+  endtask
+
+  task automatic run_start_busy();
+    run_limit = 8.0e6;
+    start_bench();
+    start_busy_placements();
+  endtask
 
   int          closed_loop_power_step = '0;
   real         closed_loop_linear_re;
