@@ -35,6 +35,7 @@ module fb_fifo (
   endfunction
 
   logic [23:0] fb_data_q;
+  logic        fb_valid_q;
   logic [23:0] storage_q [16];
   logic [4:0]  wr_gray_q;
   logic [4:0]  wr_binary;
@@ -53,31 +54,35 @@ module fb_fifo (
   logic        underflow_q;
 
   // feedback input register
+  // fb_valid_q is set at each edge after the reset ends, so it marks that fb_data_q holds a
+  // sample that the register took from fb_data_i, never its reset value
   always_ff @(posedge fb_clk or negedge fb_rst_n) begin
     if (!fb_rst_n) begin
-      fb_data_q <= '0;
+      fb_data_q  <= '0;
+      fb_valid_q <= 1'b0;
     end else begin
-      fb_data_q <= fb_data_i;
+      fb_data_q  <= fb_data_i;
+      fb_valid_q <= 1'b1;
     end
   end
 
   // write pointer, in gray code only
-  // fb_rst_n stops the pointer asynchronously, and with one bit changing per step
-  // it always holds either the old or the new value
+  // fb_rst_n clears fb_valid_q asynchronously, which stops the pointer, and with one bit
+  // changing per step it always holds either the old or the new value
   assign wr_binary      = gray_to_binary(wr_gray_q);
   assign wr_binary_next = wr_binary + 5'd1;
 
   always_ff @(posedge fb_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_gray_q <= '0;
-    end else if (fb_rst_n) begin
+    end else if (fb_valid_q) begin
       wr_gray_q <= wr_binary_next ^ (wr_binary_next >> 1);
     end
   end
 
-  // storage
+  // storage, written only with a sample from the pins
   always_ff @(posedge fb_clk) begin
-    if (fb_rst_n) begin
+    if (fb_valid_q) begin
       storage_q[wr_binary[3:0]] <= fb_data_q;
     end
   end
