@@ -10,8 +10,10 @@ set db [ord::get_db]
 set delay_masters [lmap name $::env(FEEDBACK_DELAY_CELLS) {$db findMaster $name}]
 set lane_cells {}
 
-# Pin-to-flop delay less the fb_clk_i arrival at the capture flop. Late data is held against
-# the late clock of the hold check, early data against the early clock of the setup check.
+# Pin-to-flop delay less the fb_clk_i arrival at the capture flop. Data and clock start at
+# different pins and share no path, so the worst case under OCV holds the late data against the
+# early clock (the capture clock of the setup check) and the early data against the late clock
+# (the capture clock of the hold check).
 proc pin_to_flop {path} {
     set start [[lindex [$path points] 0] arrival]
     return [expr {([$path data_arrival_time] - $start) * 1e9}]
@@ -22,8 +24,8 @@ proc lane_error {register} {
     foreach corner {slow fast} {
         set late [lindex [find_timing_paths -to $data -path_delay max -corner $corner] 0]
         set early [lindex [find_timing_paths -to $data -path_delay min -corner $corner] 0]
-        set late_offset [expr {[pin_to_flop $late] - [$early target_clk_delay] * 1e9}]
-        set early_offset [expr {[pin_to_flop $early] - [$late target_clk_delay] * 1e9}]
+        set late_offset [expr {[pin_to_flop $late] - [$late target_clk_delay] * 1e9}]
+        set early_offset [expr {[pin_to_flop $early] - [$early target_clk_delay] * 1e9}]
         set worst [expr {max($worst, abs($late_offset), abs($early_offset))}]
     }
     return $worst

@@ -87,9 +87,10 @@ foreach port [dac_ports] {
         [ns [$late target_clk_delay]] [ns [$early target_clk_delay]]] \t]
 }
 
-# Feedback lanes: pin-to-flop delay less the fb_clk_i arrival at the capture flop. Late data
-# is held against the late clock of the hold check, early data against the early clock of
-# the setup check.
+# Feedback lanes: pin-to-flop delay less the fb_clk_i arrival at the capture flop. Data and
+# clock start at different pins and share no path, so the worst case under OCV holds the late
+# data against the early clock (the capture clock of the setup check) and the early data
+# against the late clock (the capture clock of the hold check).
 proc pin_to_flop {path} {
     set start [[lindex [$path points] 0] arrival]
     return [expr {([$path data_arrival_time] - $start) * 1e9}]
@@ -99,8 +100,8 @@ foreach port [feedback_ports] {
         set data [get_pins [get_full_name [$register findITerm D]]]
         set late [path_to $data max]
         set early [path_to $data min]
-        set late_offset [expr {[pin_to_flop $late] - [$early target_clk_delay] * 1e9}]
-        set early_offset [expr {[pin_to_flop $early] - [$late target_clk_delay] * 1e9}]
+        set late_offset [expr {[pin_to_flop $late] - [$late target_clk_delay] * 1e9}]
+        set early_offset [expr {[pin_to_flop $early] - [$early target_clk_delay] * 1e9}]
         puts $sheet [join [list $::env(SHEET_CORNER) feedback [$port getName] [format %.3f $early_offset] \
             [format %.3f $late_offset] [instance_of [get_property $late endpoint]] {*}[pin_place $port] \
             [delay [$port getName] max] [delay [$port getName] min] \
