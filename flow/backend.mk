@@ -17,7 +17,10 @@ export PORT_REGISTER_ROWS = 5
 export CTS_MAX_SKEW = 0.4
 export CTS_MAX_SLEW = 0.2
 export CTS_BUFFERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
-export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_8
+# Every mux2 cell delays its falling output more than its rising one, the mux2_8 by 0.30 ns at ss,
+# and the inverter tree behind the core_clk mux carries that gap to dac_clk_o; the mux2_4 parts the
+# edges least at this load
+export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_4
 export CLOCK_MUX_PLACE = port
 export CTS_EXTRA = -sink_clustering_size 40 -sink_clustering_max_diameter 150 -apply_ndr full
 export DAC_LEAF_CELL = sky130_fd_sc_hd__clkinv_16

@@ -28,6 +28,9 @@ export SYNTH_THREADS = 8
 export CORE_UTILIZATION = 46
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 10
+# The core of the first synthesis at CORE_UTILIZATION and CORE_ASPECT, which RTL freeze fixed as
+# the die area goal (a die of 3,109.14 x 2,080.80 um); later RTL keeps this outline.
+export CORE_SIZE = 3088.90 2059.04
 export SITE = unithd
 export ROW_HEIGHT = 2.72
 export SITE_WIDTH = 0.46

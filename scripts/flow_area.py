@@ -87,9 +87,13 @@ def main():
     sizes = lef_sizes(args.lef)
     masters = netlist_masters(args.netlist)
     cells, macros = counted_area(masters, sizes)
-    core = (cells + macros) / utilization
-    height = snap(math.sqrt(core / aspect), row)
-    width = snap(height * aspect, site)
+    if settings.get("CORE_SIZE"):
+        # the die that RTL freeze fixed as the die area goal
+        width, height = (float(value) for value in settings["CORE_SIZE"].split())
+    else:
+        core = (cells + macros) / utilization
+        height = snap(math.sqrt(core / aspect), row)
+        width = snap(height * aspect, site)
 
     # the two macro columns must fit the core height
     bank = sizes["sky130_sram_2kbyte_1rw1r_32x512_8"][1]
