@@ -247,7 +247,8 @@ Register map
      - none
      - [23:0] y bank word n, 0 to 2,047
 
-Fields not listed read 0 and ignore writes.
+Fields not listed read 0 and ignore writes. Read-only fields of FIFO_STATUS
+ignore writes.
 
 CTRL.START is written as 1 to start one adaptation and always reads 0. It is
 ignored while BUSY is 1. CTRL.LOOP at 1 starts an adaptation whenever the
@@ -308,9 +309,12 @@ Requests that meet
        swap, and the waiting load then reads the updated words and arms it
    * - CTRL.START while BUSY is 1
      - ignored
+   * - CTRL.LOOP cleared by a write executed in the IDLE cycle between two
+       adaptations
+     - the next adaptation starts, and the loop ends after it
    * - a write of 1 to an EVENTS or FIFO_STATUS flag and the same flag set by
        hardware in that cycle
-     - the flag stays set
+     - the flag stays set (the flag reads 1 from the next cycle)
    * - a write of N_CORR, LAG_OFFSET or MU_SHIFT during an adaptation
      - stored, used from the next LATCH
 

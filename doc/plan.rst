@@ -234,9 +234,10 @@ takes place at the end of the next boundary cycle (block counter at 2,047) in
 which it is armed, copies the whole shadow set into the active set in one
 cycle, and sets ACTIVE_STEP to the step that was loaded. A load that is not
 complete in the boundary cycle waits for the next boundary, so a DAC word is
-never formed from two sets. The transmit path reads the active set at E5, so
-the first DAC word formed with a new set leaves in the cycle in which the
-block counter reads 5.
+never formed from two sets. With the weight SRAM free, a POWER_STEP write
+executed at least NUM_TERMS + 4 cycles before a boundary cycle swaps at its
+end. The transmit path reads the active set at E5, so the first DAC word
+formed with a new set leaves in the cycle in which the block counter reads 5.
 
 A new POWER_STEP write during a load or while a swap is armed cancels both and
 starts a new load. A load waits while the adaptation sequencer holds the weight
@@ -283,6 +284,12 @@ draining. From a restart, 4,096 cycles pass at most until the end of a capture
 window, so an offset of ±1,000 ppm moves the level by at most 4.1 words, inside
 the margins of 5 words to overflow and 6 to underflow.
 
+A sample is written to the y bank in the cycle that starts 9 to 10 core_clk
+cycles after the fb_clk_i edge that takes it, or 4.9 to 14.1 cycles with that
+drift, so the lag that the alignment finds is this delay plus the loop delay
+from the core_clk edge that launches a DAC word to the fb_clk_i edge that takes
+its feedback.
+
 Alignment
 ---------
 
@@ -309,7 +316,8 @@ A = P(p-1) - P(p+1) and B = P(p-1) + P(p+1) - 2·P(p), the fraction in units of
 
 and μ = 0 when B is 0. A window's delay is d = 1024·p + μ, in units of 2^-10
 sample. The delays of the windows, dA and dB, are readable in ALIGN_A and
-ALIGN_B.
+ALIGN_B. Each register changes only when the alignment finds its window's
+delay.
 
 The delay at sample n is interpolated linearly between the window centres,
 nA = floor(N_CORR / 2) and nB = 1,024 + nA, which lie exactly 1,024 samples
@@ -322,7 +330,7 @@ apart:
 
 so l(n) lies in the lag window and μ(n) in [-512, 511].
 
-The alignment takes 64·N_CORR + 40 core_clk cycles, one complex
+The alignment takes 64·N_CORR + 42 core_clk cycles, one complex
 multiply-accumulate for each lag and sample of the two windows.
 
 Farrow interpolator
@@ -427,7 +435,8 @@ returns to IDLE, in each of these cases:
      - the feedback reset asserted in core_clk from FLUSH to the end of the
        capture
    * - FIFO_TIMEOUT
-     - the FIFO has not restarted by the second boundary after the flush
+     - the FIFO is not yet running in the second boundary cycle after the
+       flush
    * - STEP_CHANGED
      - POWER_STEP differs from s at any time from LATCH to the end of the
        capture, or, when the capture starts, ACTIVE_STEP differs from s or
@@ -435,12 +444,16 @@ returns to IDLE, in each of these cases:
    * - LAG_EDGE
      - the peak of window A or B lies on the first or last lag
 
-The conditions that end FLUSH early (FB_RESET, FIFO_TIMEOUT and STEP_CHANGED)
-are checked in every cycle. A POWER_STEP write after the capture has ended
-changes nothing of the adaptation except whether UPDATE loads the shadow set.
-The latched set is what the postdistorter uses, and the update is written only
-to the latched step's words, so a step change never writes one step's result
-into another step's words.
+Every condition is checked in every cycle, and the sequencer returns to IDLE
+at the end of the first cycle in which one holds, also during CAPTURE. A
+POWER_STEP change during LATCH is the exception and ends the adaptation when
+LATCH ends. When several conditions hold in that cycle, each sets its event.
+The banks' contents after an invalid capture are undefined. A POWER_STEP
+write after the capture has ended changes nothing of the adaptation except
+whether UPDATE loads the shadow set. The latched set is what the
+postdistorter uses, and the update is written only to the latched step's
+words, so a step change never writes one step's result into another step's
+words.
 
 Crossings
 ---------
