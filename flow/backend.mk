@@ -1,6 +1,6 @@
 # BACKEND_DIR=build/backend runs these stages on a copy of the placed design
 BACKEND_DIR ?= $(BUILD_DIR)
-BACKEND_THREADS ?= 8
+BACKEND_THREADS ?= 4
 export BACKEND_DIR
 BACKEND_LOGS = $(BACKEND_DIR)/logs
 BACKEND_REPORTS = $(BACKEND_DIR)/reports
@@ -15,17 +15,22 @@ backend_logged = mkdir -p $(BACKEND_LOGS) && { $(2); } > $(BACKEND_LOGS)/$(1).lo
 # clock trees
 export PORT_REGISTER_ROWS = 5
 export CTS_MAX_SKEW = 0.4
-export CTS_MAX_SLEW = 0.2
+# A slew aim of 0.25 ns at ss and clusters up to 250 um across build the tree in 10 levels
+# rather than 13, which brings the mean arrival to about 3.06 ns at ss. The forwarded clock needs
+# that: dac_clk_o must rise within 3.5 ns of core_clk at ss, and in shift mode no earlier than the
+# mean arrival at ff.
+export CTS_MAX_SLEW = 0.25
 export CTS_BUFFERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
 # Every mux2 cell delays its falling output more than its rising one, the mux2_8 by 0.30 ns at ss,
 # and the inverter tree behind the core_clk mux carries that gap to dac_clk_o; the mux2_4 parts the
 # edges least at this load
 export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_4
 export CLOCK_MUX_PLACE = port
-export CTS_EXTRA = -sink_clustering_size 40 -sink_clustering_max_diameter 150 -apply_ndr full
+export CTS_EXTRA = -sink_clustering_size 40 -sink_clustering_max_diameter 250 -apply_ndr full
 export DAC_LEAF_CELL = sky130_fd_sc_hd__clkinv_16
 export DAC_LEAF_PADS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
 export DAC_LEAF_ADVANCE = 0.05
+export DAC_LEAF_MAX_SLEW = 0.5
 export SCAN_CLOCK_CELL = sky130_fd_sc_hd__clkbuf_8
 export SCAN_CLOCK_SPACING = 400
 export SCAN_BALANCE_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2
@@ -68,7 +73,7 @@ SRAM_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
 # budgets held by the checks
 CORE_TREE = core_clk 3.5 0.7
 FEEDBACK_TREE = fb_clk_i 3.0 0.5
-DAC_BUDGET = --dac-min 0.65 --dac-max 3.56 --dac-spread 1.0
+DAC_BUDGET = --dac-min 0.65 --dac-max 3.56 --dac-spread 1.0 --pulse
 FEEDBACK_BUDGET = --feedback-window 0.6
 ROUTED_UTILIZATION_MAX = 68
 FLOORPLAN_DEF ?= $(BUILD_DIR)/1_floorplan.def

@@ -171,15 +171,21 @@ proc hang_leaf {net pad} {
     return $cell
 }
 
+# The edge at the leaf's input is held to the tree's slew as well, since timing repair
+# would otherwise buffer the long wire to the south edge and make the leaf late.
 set original [$leaf_input getNet]
 set latest_allowed [expr {[latest_other] + 0.01}]
+set leaf_pin [get_pins [get_full_name $leaf_input]]
 set best [list [get_property $probe arrival_max_rise] $original ""]
 foreach net $ancestors {
     foreach pad [concat {{}} $::env(DAC_LEAF_PADS)] {
         set cell [hang_leaf $net $pad]
         estimate_parasitics -placement
         set arrival [get_property $probe arrival_max_rise]
-        if {$arrival >= $target && $arrival < [lindex $best 0]
+        set leaf_slew [expr {max([get_property $leaf_pin slew_max_rise], [get_property $leaf_pin slew_max_fall])}]
+        puts [format "dac leaf trial: %s%s, arrival %.3f ns, slew at the leaf %.3f ns, latest other sink %.3f ns" \
+            [$net getName] [expr {$pad eq "" ? "" : " through $pad"}] $arrival $leaf_slew [latest_other]]
+        if {$arrival >= $target && $arrival < [lindex $best 0] && $leaf_slew <= $::env(DAC_LEAF_MAX_SLEW)
             && [get_property $probe slew_max_rise] <= $::env(CTS_MAX_SLEW) && [latest_other] <= $latest_allowed} {
             set best [list $arrival $net $pad]
         }
