@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=transmit",
       "+test=reset_core",
-      "+test=reset_fb",
+      "+test=reset_fb +fb_release",
       "+test=reset_apb",
       "+test=power_step",
       "+test=update_race",

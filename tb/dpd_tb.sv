@@ -619,11 +619,16 @@ module dpd_tb;
 
   logic [23:0] fb_history [FB_HISTORY];
   longint      fb_edges = 0;
+  longint      fb_release_edge = 0;
 
   always @(posedge fb_clk_i) begin
     fb_history[fb_edges & FB_MASK] = fb_data_i;
     fb_edges++;
   end
+
+  // first edge after the last feedback reset release
+  always @(posedge fb_rst_n)
+    fb_release_edge = fb_edges;
 
   // apb master
   localparam int APB_TIMEOUT = 400;
@@ -916,7 +921,7 @@ module dpd_tb;
       PHASE_LATCH:   return 512;
       PHASE_FLUSH:   return 2 * BLOCK + 512;
       PHASE_CAPTURE: return BLOCK + 64;
-      PHASE_ALIGN:   return 64 * set_n_corr + 40 + 64;
+      PHASE_ALIGN:   return 64 * set_n_corr + 42 + 64;
       PHASE_LMS:     return longint'(num_terms + 1) * (2014 - set_lag_offset) + 64;
       PHASE_UPDATE:  return 512;
       default:       return NEVER;
@@ -1111,28 +1116,33 @@ module dpd_tb;
   endtask
 
   // the y bank is a run of consecutive feedback samples, so a few words locate all of it
+  // the run is located from words past the fifo depth, and the leading words, which a restart
+  // right after a feedback reset release fills, are then judged one by one against it
+  localparam int Y_LEADING = 16;
+
   task automatic rebuild_banks(input longint capture, input bit read_all, output bit rebuilt);
     logic [31:0] data;
     int          probe [8];
     logic [23:0] probe_word [8];
+    logic [23:0] expected;
     longint      origin;
     longint      found = -1;
     int          places = 0;
     bit          hit;
-    longint      index;
+    string       carried;
 
     rebuilt = 1'b0;
     for (int n = 0; n < BLOCK; n++)
       u_block[n] = dac_value(dac_history[(capture + n) & HISTORY_MASK]);
 
-    probe[0] = 0;
-    probe[1] = 1;
-    probe[2] = 2;
+    probe[0] = Y_LEADING;
+    probe[1] = Y_LEADING + 1;
+    probe[2] = Y_LEADING + 2;
     probe[3] = 1023;
     probe[4] = 1024;
     probe[5] = 2046;
     probe[6] = 2047;
-    probe[7] = $urandom_range(3, 2045);
+    probe[7] = $urandom_range(Y_LEADING + 3, 2045);
     for (int i = 0; i < 8; i++) begin
       read_bank_word(REG_Y_BANK, probe[i], data);
       if (data[31:24] != 0)
@@ -1159,12 +1169,32 @@ module dpd_tb;
     for (int n = 0; n < BLOCK; n++)
       y_block[n] = sample_value(fb_history[(found + n) & FB_MASK]);
 
+    // samples carried while fb_rst_n was low never enter the fifo
+    if (fb_release_edge <= origin && found < fb_release_edge)
+      error($sformatf("y bank of the capture from cycle %0d starts at feedback edge %0d, before the feedback reset release at edge %0d",
+                      capture, found, fb_release_edge));
+
+    for (int n = 0; n < Y_LEADING; n++) begin
+      read_bank_word(REG_Y_BANK, n, data);
+      expected = fb_history[(found + n) & FB_MASK];
+      if (data == {8'h0, expected})
+        continue;
+      carried = "no such word";
+      for (longint other = found + n - 64; other <= found + n + 64; other++)
+        if (other >= 0 && data == {8'h0, fb_history[other & FB_MASK]})
+          carried = "that word elsewhere";
+      error($sformatf("Y_BANK word %0d reads %08h, expected fb_data_i sample %06h of feedback edge %0d, in the run of words %0d on; fb_data_i carried %s within 64 edges",
+                      n, data, expected, found + n, Y_LEADING, carried));
+    end
+
     for (int n = 0; n < BLOCK; n++) begin
       if (read_all ? (n % 8 != 3) : (n % 97 != 5))
         continue;
       read_bank_word(REG_U_BANK, n, data);
       if (data != {4'h0, dac_word(u_block[n])})
         error($sformatf("U_BANK word %0d reads %08h, the dac carried %07h in that cycle", n, data, dac_word(u_block[n])));
+      if (n < Y_LEADING)
+        continue;
       read_bank_word(REG_Y_BANK, n, data);
       if (data != {8'h0, sample_word(y_block[n])})
         error($sformatf("Y_BANK word %0d reads %08h, expected feedback sample %06h", n, data, sample_word(y_block[n])));
@@ -1937,6 +1967,7 @@ module dpd_tb;
       "two_steps":   run_two_steps();
       "cases":       run_cases();
       "start_busy":  run_start_busy();
+      "fb_release":  run_fb_release();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -638,6 +638,11 @@
     end
     expect_reg(REG_ADAPT_COUNT, 32'h1, "only the valid adaptation counted");
     checked_adaptation(2, result, done);
+
+    if ($test$plusargs("fb_release")) begin
+      run_limit = $realtime + 6.0e6;
+      release_sweep();
+    end
   endtask
 
   task automatic run_reset_apb();
@@ -1968,6 +1973,237 @@
     run_limit = 8.0e6;
     start_bench();
     start_busy_placements();
+  endtask
+
+  // feedback reset held across START and released around the start of FLUSH
+  localparam int RELEASE_LATEST = 12;
+  localparam int RELEASE_DONE_KEPT = 3;
+  localparam int RELEASE_TRIALS = 8;
+  localparam int RELEASE_OFFSETS = 48;
+
+  localparam int OUTCOME_NONE  = 0;
+  localparam int OUTCOME_RESET = 1;
+  localparam int OUTCOME_AT    = 2;
+  localparam int OUTCOME_NEXT  = 3;
+
+  longint release_adaptations = 0;
+
+  task automatic release_feedback(input longint at_cycle);
+    while (cycle < at_cycle - 1 && !finished)
+      @(negedge core_clk);
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    if (cycle != at_cycle)
+      error($sformatf("feedback reset release meant for cycle %0d came in cycle %0d", at_cycle, cycle));
+    fb_rst_n = 1'b1;
+  endtask
+
+  // one START, with the feedback reset released a given number of cycles after it and the boundary
+  // at the first candidate offset that an apb_clk edge can reach
+  task automatic release_trial(input int release_offset, input int candidates [$], output int offset,
+                               output int outcome, output bit placed);
+    longint      boundary, start_edge, target, capture;
+    logic [31:0] events, data;
+    int          ended;
+    longint      delay_a, delay_b;
+    bit          on_edge, ok;
+
+    offset = -1;
+    outcome = OUTCOME_NONE;
+    placed = 1'b0;
+    start_edge = -1;
+
+    // a boundary that one of the offsets puts after a cycle with an apb_clk edge
+    for (int attempt = 0; attempt < 4 && start_edge < 0 && !finished; attempt++) begin
+      boundary = cycle - count_at(cycle) + BOUNDARY;
+      while (boundary - RELEASE_OFFSETS - cycle < 900)
+        boundary += BLOCK;
+      calibrate_before(boundary - RELEASE_OFFSETS);
+      foreach (candidates[i])
+        if (start_edge < 0) begin
+          busy_edge(boundary - candidates[i], start_edge);
+          offset = candidates[i];
+        end
+    end
+    if (start_edge < 0) begin
+      note($sformatf("no apb_clk edge for a START at any of %0d boundary offsets", candidates.size()));
+      return;
+    end
+    target = boundary - offset;
+
+    clear_events();
+    reset_tracker();
+    ended = adaptations.size();
+    fb_rst_n = 1'b0;
+    fork
+      bracketed_access(target, start_edge, 1'b1, REG_CTRL, CTRL_START, data, placed);
+      release_feedback(target + release_offset);
+    join
+    wait_idle(adaptation_bound());
+    read_events(events);
+    if (events != 0)
+      write_reg(REG_EVENTS, events);
+    if (!placed) begin
+      note($sformatf("START meant for cycle %0d not confirmed, outcome EVENTS%s left unjudged", target, event_names(events)));
+      read_reg(REG_ADAPT_COUNT, data);
+      release_adaptations = longint'(data);
+      return;
+    end
+
+    if (events[5:0] == (6'h1 << EV_FB_RESET)) begin
+      outcome = OUTCOME_RESET;
+      note($sformatf("release %0d cycles after START (cycle %0d): FB_RESET", release_offset, target));
+    end else if (events[5:0] == 6'h1) begin
+      release_adaptations++;
+      capture = (adaptations.size() > ended) ? adaptations[$].capture_start : -1;
+      if (capture == boundary + 1)
+        outcome = OUTCOME_AT;
+      else if (capture == boundary + 1 + BLOCK)
+        outcome = OUTCOME_NEXT;
+      else
+        error($sformatf("capture after a START in cycle %0d started in cycle %0d, expected %0d or %0d, after the boundary %0d cycles on or the next",
+                        target, capture, boundary + 1, boundary + 1 + BLOCK, offset));
+      note($sformatf("release %0d cycles after START (cycle %0d), boundary %0d cycles after it: DONE, capture from cycle %0d",
+                     release_offset, target, offset, capture));
+      if (outcome != OUTCOME_NONE) begin
+        check_alignment(capture, 1'b0, delay_a, delay_b, on_edge, ok);
+        if (ok && on_edge)
+          error("reference puts the peak on the window edge, but the adaptation ended with DONE");
+      end
+    end else begin
+      error($sformatf("START in cycle %0d with the feedback reset released %0d cycles later ended with EVENTS%s, expected DONE or FB_RESET",
+                      target, release_offset, event_names(events)));
+    end
+    expect_reg(REG_ADAPT_COUNT, 32'(release_adaptations), "adaptations counted in the release sweep");
+  endtask
+
+  // boundary offsets still wanted for one release: the last that misses the restart, the first
+  // that catches it and the one after
+  function automatic void offsets_wanted(input int guess, input int missed, input int caught, input bit covered [RELEASE_OFFSETS],
+                                         output int wanted [$]);
+    wanted.delete();
+    if (missed < 0 && caught < 0) begin
+      wanted = '{guess, guess + 1, guess - 1, guess + 2, guess - 2};
+    end else if (caught < 0) begin
+      for (int offset = missed + 1; offset <= missed + 4; offset++)
+        wanted.push_back(offset);
+    end else if (missed < 0) begin
+      for (int offset = caught - 1; offset >= caught - 4; offset--)
+        wanted.push_back(offset);
+    end else if (caught - missed > 1) begin
+      for (int offset = missed + 1; offset < caught; offset++)
+        wanted.push_back(offset);
+    end else if (!covered[caught + 1]) begin
+      wanted.push_back(caught + 1);
+    end
+    wanted = wanted.find(offset) with (offset >= 1 && offset < RELEASE_OFFSETS);
+  endfunction
+
+  task automatic release_sweep();
+    cplx_t       gain;
+    real         phase;
+    int          fraction, release_offset, last_done, offset, outcome, guess, missed, caught, trials;
+    int          wanted [$];
+    bit          placed;
+    bit          covered [RELEASE_OFFSETS];
+    logic [31:0] data;
+
+    // the amplifier fraction cancels the phase of fb_clk_i after dac_clk_o, for one sharp peak
+    start_tones();
+    phase = (fb_phase - core_period / 2.0) / core_period;
+    fraction = int'($floor(1024.0 * (phase - $floor(phase)) + 0.5)) % 1024;
+    closed_loop(3, 0.95, 0.1, -0.25, 0.05, 25, fraction, 1.0, gain);
+    configure(16, 20, 31);
+    busy_bracket_cycles = longint'($floor(real'(BRACKET_EDGES) * apb_period / core_period + 0.5));
+    clear_events();
+    read_reg(REG_ADAPT_COUNT, data);
+    release_adaptations = longint'(data);
+
+    // late releases end in FLUSH at once, so the sweep comes down from them
+    step("feedback reset released after START, from late to early");
+    last_done = -1;
+    guess = RELEASE_LATEST + 11;
+    trials = 0;
+    for (release_offset = RELEASE_LATEST; release_offset > 0 && last_done < 0 && trials < 2 * RELEASE_LATEST && !finished;
+         trials++) begin
+      wanted = '{guess, guess + 1, guess - 1, guess + 2};
+      release_trial(release_offset, wanted, offset, outcome, placed);
+      if (!placed || outcome == OUTCOME_NONE)
+        continue;
+      if (outcome == OUTCOME_RESET) begin
+        release_offset--;
+        guess--;
+      end else begin
+        if (release_offset == RELEASE_LATEST)
+          error($sformatf("release %0d cycles after START ended with DONE, so FLUSH saw none of the sweep's releases", release_offset));
+        last_done = release_offset;
+      end
+    end
+    if (last_done < 0) begin
+      error("no release after START ended with DONE");
+      return;
+    end
+    note($sformatf("the latest release that FLUSH does not see is %0d cycles after START", last_done));
+
+    // boundary offsets around the restart for the last releases that end DONE
+    guess = offset;
+    for (release_offset = last_done; release_offset > last_done - RELEASE_DONE_KEPT && release_offset > 0 && !finished;
+         release_offset--) begin
+      step($sformatf("feedback reset released %0d cycles after START", release_offset));
+      missed = -1;
+      caught = -1;
+      foreach (covered[i])
+        covered[i] = 1'b0;
+      if (release_offset == last_done) begin
+        covered[offset] = 1'b1;
+        if (outcome == OUTCOME_AT)
+          caught = offset;
+        else
+          missed = offset;
+      end
+      for (trials = 0; trials < RELEASE_TRIALS && !finished; trials++) begin
+        offsets_wanted(guess, missed, caught, covered, wanted);
+        if (wanted.size() == 0)
+          break;
+        release_trial(release_offset, wanted, offset, outcome, placed);
+        if (!placed || outcome == OUTCOME_NONE)
+          continue;
+        covered[offset] = 1'b1;
+        if (outcome == OUTCOME_RESET) begin
+          error($sformatf("release %0d cycles after START ended with FB_RESET, but the one %0d cycles after it did not",
+                          release_offset, last_done));
+          break;
+        end
+        if (outcome == OUTCOME_AT && (caught < 0 || offset < caught))
+          caught = offset;
+        if (outcome == OUTCOME_NEXT && offset > missed)
+          missed = offset;
+        if (caught >= 0 && missed >= caught) begin
+          error($sformatf("release %0d cycles after START: a boundary %0d cycles after START missed the restart, one %0d cycles after it did not",
+                          release_offset, missed, caught));
+          break;
+        end
+      end
+      offsets_wanted(guess, missed, caught, covered, wanted);
+      if (wanted.size() != 0)
+        error($sformatf("release %0d cycles after START: boundary offsets around the restart not all placed (missed %0d, caught %0d)",
+                        release_offset, missed, caught));
+      else
+        note($sformatf("release %0d cycles after START: the first boundary that the restart reaches is %0d cycles after START",
+                       release_offset, caught));
+      guess = caught;
+    end
+
+    step("after the release sweep");
+    expect_reg(REG_STATUS, 32'h0, "idle after the release sweep", 32'h0000_000f);
+    expect_events(32'h0, "after the release sweep");
+    check_step_words(3, identity_set(), "step 3 after updates at MU_SHIFT 31");
+  endtask
+
+  task automatic run_fb_release();
+    run_limit = 6.0e6;
+    start_bench();
+    release_sweep();
   endtask
 
   int          closed_loop_power_step = '0;
