@@ -1,4 +1,4 @@
-SLOW_LANE = 9
+SLOW_LANE = 3
 SLOW_LANE_STAGE = feedback_lane_slow
 SLOW_LANE_SHEET = $(BACKEND_REPORTS)/port_sheet_pairing_bad.txt
 
