@@ -4,14 +4,13 @@ include flow/flow.mk
 include flow/feed.mk
 include flow/backend.mk
 include tests/reset_x.mk
-include flow/eco.mk
-include flow/rel12.mk
+include tests/start_busy.mk
+include tests/fb_release.mk
+include tests/port_sheet.mk
 include sram/sram.mk
 include sram/recheck.mk
-include flow/sram_paths.mk
 
 SIGNOFF_CONFIG = signoff/dpd.toml
-ECO_SIGNOFF_CONFIG = signoff/dpd_eco.toml
 SRAM_VIEWS_CONFIG = signoff/sram_views.toml
 REF_BUILD = build/tb-ref
 
@@ -19,21 +18,16 @@ help:
 	@echo "make test          checks that run on every landing"
 	@echo "make model-test    reference model tests"
 	@echo "make ref-check     reference checker against the model's vectors"
-	@echo "make bench         sign-off's lock, design, bench, coverage and mutants checks (1.0)"
-	@echo "make bench-1.1     sign-off's lock, design, bench and coverage checks on the patched rtl and bench"
-	@echo "make start-busy    the start-request run, which must fail on the 1.0 rtl and pass on 1.1"
+	@echo "make bench         sign-off's lock, design, bench, coverage and mutants checks"
+	@echo "make start-busy    the start-request run, which must fail with the start request of 1.0 and pass on rtl/"
+	@echo "make fb-release    the feedback-release run, which must fail without the FIFO's valid flag and pass on rtl/"
 	@echo "make reset-x       four-state check that no control output is unknown after reset"
 	@echo "make flow-ci       synthesis and the flow through placement, with its checks"
-	@echo "make eco           the ECO of release 1.1 on the routed layout of release 1.0"
-	@echo "make handoff       hand-off views of release 1.2, renewing handoff/1.2 (handoff-1.1: handoff/1.1, handoff-1.0: handoff/)"
+	@echo "make final         the layout to GDS in build/dpd/"
+	@echo "make handoff       hand-off views of release 1.3 into build/dpd/handoff/, renewing handoff/1.3/"
 	@echo "make model-check   timing models of both modes against flat timing of the final netlist"
-	@echo "make sram-paths    worst slack of each class of SRAM path on the 1.1 layout, typical view and 1.1 against corner views and 1.2 (sram-paths-bad: a slow read must miss)"
-	@echo "make sram-paths-1.2  the same classes on the layout of the 1.2 ECO, against the corner views"
-	@echo "make rel12-eco     the ECO of release 1.2 on the routed layout of release 1.1 (buffers on two SRAM read nets)"
-	@echo "make signoff       release 1.2: layout, views, its own checks and its whole sign-off, then the SRAM views' sign-off"
-	@echo "make signoff-1.0   release 1.0 alone: layout, views, its own checks and its whole sign-off"
-	@echo "make signoff-1.1   release 1.1 alone: the ECO, its views, its own checks and its whole sign-off"
-	@echo "make signoff-1.2   release 1.2 alone: the layout of 1.1, its views, its own checks and its whole sign-off"
+	@echo "make signoff       release 1.3: layout, views, its own checks and its whole sign-off"
+	@echo "make signoff-sram-views  the SRAM views' own sign-off and the ngspice recheck"
 
 # reference model
 model-test:
@@ -53,7 +47,7 @@ ref-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench bench-1.1 start-busy flow-ci feed-points-check feed-points-check-bad
+TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench start-busy fb-release flow-ci feed-points-check feed-points-check-bad
 
 # each target is run and counted, so that one failure does not hide the others
 test:
@@ -65,18 +59,14 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The newest release, 1.2, to its views, its own checks and its whole sign-off, then the
-# sign-off of the SRAM views that it reads. A failed own check does not stop the sign-off, but
-# make ends with an error that names it, unless its key (RELEASE:CHECK) stands in
-# signoff/pending. SIGNOFF_FLAGS=--record or --release go to every sign-off.
-# The SRAM views' sign-off simulates the self-contained netlists and reads the Verilog models
-# with their specify blocks; the recheck in ngspice stands in for what it cannot simulate.
-signoff: rel12-handoff signoff-sram-views-inputs
-	status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.2 || status=1; \
-	$(MAKE) --no-print-directory signoff-sram-views || status=1; \
-	exit $$status
+# The release to its views, its own checks and its whole sign-off. A failed own check does not
+# stop the sign-off, but make ends with an error that names it, unless its key (RELEASE:CHECK)
+# stands in signoff/pending. SIGNOFF_FLAGS=--record or --release go to the sign-off.
+signoff: final handoff-build
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=$(RELEASE)
 
+# The SRAM views' own sign-off simulates the self-contained netlists and reads the Verilog models
+# with their specify blocks; the recheck in ngspice stands in for what it cannot simulate.
 signoff-sram-views-inputs: sram-check sram-flat sram-verilog sram-vectors-check
 
 signoff-sram-views: signoff-sram-views-inputs
@@ -86,24 +76,12 @@ signoff-sram-views: signoff-sram-views-inputs
 	$(MAKE) --no-print-directory sram-recheck || { echo "FAIL  own check sram_views:sram-recheck"; status=1; }; \
 	exit $$status
 
-# each release alone, from its own layout
-signoff-1.0: final views $(BUILD_DIR)/handoff/.made
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.0
-signoff-1.1: eco eco-handoff
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.1
-signoff-1.2: rel12-handoff
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.2
-
 OWN_CHECKS = clock-report port-sheet scan-shift utilization reset-x-netlist
-SIGNOFF_RUNS = 1.2
+SIGNOFF_RUNS = $(RELEASE)
 
 # layout settings, configuration and output folder of each release
-RELEASE_LAYOUT_1.0 =
-RELEASE_LAYOUT_1.1 = $(ECO_LAYOUT)
-RELEASE_LAYOUT_1.2 = $(REL12_LAYOUT)
-RELEASE_CONFIG_1.0 = $(SIGNOFF_CONFIG) --out build/signoff/dpd
-RELEASE_CONFIG_1.1 = $(ECO_SIGNOFF_CONFIG) --out build/signoff/dpd_eco
-RELEASE_CONFIG_1.2 = $(REL12_SIGNOFF_CONFIG) --out build/signoff/dpd_12
+RELEASE_LAYOUT_1.3 =
+RELEASE_CONFIG_1.3 = $(SIGNOFF_CONFIG) --out build/signoff/dpd
 
 signoff-run:
 	@mkdir -p build/signoff; \
@@ -125,13 +103,13 @@ signoff-run:
 signoff-run-bad: $(FINAL_DEF)
 	mkdir -p $(BACKEND_DIR)/signoff_bad
 	sed -f tests/cases/scan_chain_bad.sed $(FINAL_NETLIST) > $(BACKEND_DIR)/signoff_bad/netlist.v
-	! $(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=1.0 OWN_CHECKS=scan-shift \
+	! $(MAKE) --no-print-directory signoff-run SIGNOFF_RUNS=$(RELEASE) OWN_CHECKS=scan-shift \
 	    FINAL_NETLIST=$(BACKEND_DIR)/signoff_bad/netlist.v SIGNOFF_ONLY="--only lock" > $(BACKEND_DIR)/signoff_bad/result.txt 2>&1
 	cat $(BACKEND_DIR)/signoff_bad/result.txt | grep -E '^(FAIL|SIGNOFF)'
 	grep -q '^SIGNOFF PARTIAL' $(BACKEND_DIR)/signoff_bad/result.txt
-	grep -q '^FAIL  own check 1.0:scan-shift$$' $(BACKEND_DIR)/signoff_bad/result.txt
+	grep -q '^FAIL  own check $(RELEASE):scan-shift$$' $(BACKEND_DIR)/signoff_bad/result.txt
 
-.PHONY: help model-test ref-check bench test signoff signoff-sram-views signoff-sram-views-inputs signoff-1.0 signoff-1.1 signoff-1.2 signoff-run signoff-run-bad
+.PHONY: help model-test ref-check bench test signoff signoff-sram-views signoff-sram-views-inputs signoff-run signoff-run-bad
 
 # layout picture of a stage, for runs/ and the README
 PICTURE_DEF ?= $(BUILD_DIR)/7_placed.def

@@ -1,8 +1,5 @@
 FEED_DEF ?= $(BUILD_DIR)/7_placed.def
 FEED_CONFIG = signoff/dpd.toml
-# releases 1.1 and 1.2 keep the grid of 1.0, so their configurations take the same points
-FEED_CONFIG_ECO = signoff/dpd_eco.toml
-FEED_CONFIG_12 = signoff/dpd_12.toml
 FEED_DIR = $(BUILD_DIR)/feed_points
 
 # writes the feed points from DEF $(1) into a copy $(2) of the configuration, or into the configuration itself
@@ -11,18 +8,12 @@ feed_points = python3 scripts/feed_points.py --def $(1) --nets $(POWER_NET) $(GR
 # feed points of the ir check, written into the configuration
 feed-points: $(BUILD_DIR)/7_placed.odb
 	$(call feed_points,$(FEED_DEF),$(FEED_CONFIG))
-	$(call feed_points,$(FEED_DEF),$(FEED_CONFIG_ECO),$(FEED_CONFIG_ECO))
-	$(call feed_points,$(FEED_DEF),$(FEED_CONFIG_12),$(FEED_CONFIG_12))
 
 # the committed points must equal those of the placed design
 feed-points-check: $(BUILD_DIR)/7_placed.odb
 	mkdir -p $(FEED_DIR)
 	$(call feed_points,$(FEED_DEF),$(FEED_DIR)/dpd.toml)
 	diff -u $(FEED_CONFIG) $(FEED_DIR)/dpd.toml
-	$(call feed_points,$(FEED_DEF),$(FEED_DIR)/dpd_eco.toml,$(FEED_CONFIG_ECO))
-	diff -u $(FEED_CONFIG_ECO) $(FEED_DIR)/dpd_eco.toml
-	$(call feed_points,$(FEED_DEF),$(FEED_DIR)/dpd_12.toml,$(FEED_CONFIG_12))
-	diff -u $(FEED_CONFIG_12) $(FEED_DIR)/dpd_12.toml
 
 # a moved strap must fail the comparison on its two points alone, and a slanted one must stop the script
 feed-points-check-bad: $(BUILD_DIR)/7_placed.odb

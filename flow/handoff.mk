@@ -1,16 +1,16 @@
-HANDOFF = handoff
+HANDOFF = handoff/$(RELEASE)
 HANDOFF_BUILD = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BACKEND_REPORTS)/handoff
 VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
-TIMING_SHEET = doc/timing_sheet.rst
+TIMING_SHEET = $(HANDOFF)/timing_sheet.rst
 
 # SRAM Liberty that the views and the model check read at ss and ff; the typical view at both
 # unless a release names its own
 export SRAM_LIBS_SLOW = $(SRAM_LIBS)
 export SRAM_LIBS_FAST = $(SRAM_LIBS)
 
-# modes with timing models, func or func shift; the functional models keep names without the mode
-VIEW_MODES = func
+# modes with timing models; the functional models keep names without the mode
+VIEW_MODES = func shift
 mode_models = $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP).$(if $(filter func,$(1)),,$(1).)$(corner).lib)
 MODE_MODELS = $(foreach mode,$(filter-out func,$(VIEW_MODES)),$(call mode_models,$(mode)))
 
@@ -56,7 +56,7 @@ $(HANDOFF_BUILD)/$(DESIGN_TOP).shift.sdc: $(FINAL_DEF) $(call sums,scripts/chip_
 # Per-lane sheet for the pad ring. The port sheet exits 1 on a missed budget, which the sheet
 # itself states; the miss is kept beside the sheet, so that the sign-off still runs and
 # handoff-release refuses to renew the committed sheet unless RELEASE:port-sheet is pending.
-RELEASE = 1.0
+RELEASE = 1.3
 $(HANDOFF_BUILD)/timing_sheet.rst: $(FINAL_DEF) $(call sums,scripts/port_sheet.py scripts/port_sheet.tcl $(BACKEND_INPUTS))
 	mkdir -p $(HANDOFF_BUILD) $(HANDOFF_WORK)
 	rm -f $@ $(HANDOFF_WORK)/port_sheet.missed
@@ -121,7 +121,12 @@ model-check-bad: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).func.
 
 model-check model-check-bad: FLOW_THREADS = $(BACKEND_THREADS)
 
-# renews the committed copies of one release (make handoff for 1.1, make handoff-1.0)
+# views and their model check, and the renewal of the committed copies
+handoff-build: $(HANDOFF_BUILD)/.made model-check
+
+handoff: handoff-build
+	$(MAKE) --no-print-directory handoff-release
+
 handoff-release: $(HANDOFF_BUILD)/.made
 	if test -e $(HANDOFF_WORK)/port_sheet.missed && ! grep -q '^$(RELEASE):port-sheet[[:space:]]' signoff/pending; then \
 	    echo "FAIL  own check $(RELEASE):port-sheet: the timing sheet misses a budget"; exit 1; fi
@@ -157,4 +162,4 @@ handoff-bad: $(FINAL)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).func.sdc
 	    --out $(HANDOFF_WORK)/bad/port_sheet.txt $(DAC_BUDGET) $(FEEDBACK_BUDGET) --pulse > $(HANDOFF_WORK)/bad/port_sheet.log
 	grep -q '^# FAIL ss_100C_1v60: dac_clk_o low time' $(HANDOFF_WORK)/bad/port_sheet.txt
 
-.PHONY: handoff-release views handoff-bad model-check model-check-bad
+.PHONY: handoff-build handoff handoff-release views handoff-bad model-check model-check-bad
