@@ -63,7 +63,8 @@ export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 
 # eco and finish
 export ECO_HOLD_MARGIN = 0.05
-export FINISH_FROM = 15_shift_eco
+export TIE_CELL = sky130_fd_sc_hd__conb_1
+export FINISH_FROM = 16_ties
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export NETLIST_REMOVED_CELLS = $(FILL_CELLS) $(TAP_CELL)
 GDS_TECH = $(PLATFORM_DIR)/sky130hd.lyt
@@ -79,7 +80,7 @@ ROUTED_UTILIZATION_MAX = 68
 FLOORPLAN_DEF ?= $(BUILD_DIR)/1_floorplan.def
 
 # layout stages
-BACKEND_STAGES = 8_cts 9_dac_lanes 10_feedback_lanes 11_repaired 12_shift_hold 13_routed 14_eco 15_shift_eco
+BACKEND_STAGES = 8_cts 9_dac_lanes 10_feedback_lanes 11_repaired 12_shift_hold 13_routed 14_eco 15_shift_eco 16_ties
 $(foreach stage,$(BACKEND_STAGES),$(BACKEND_DIR)/$(stage).odb) $(FINAL_DEF): FLOW_THREADS = $(BACKEND_THREADS)
 clock-report port-sheet clock-report-bad port-sheet-bad: FLOW_THREADS = $(BACKEND_THREADS)
 
@@ -105,8 +106,10 @@ $(BACKEND_DIR)/14_eco.odb: $(BACKEND_DIR)/13_routed.odb $(call sums,flow/eco.tcl
 	$(call backend_logged,14_eco,ECO_MODE=func ECO_FROM=13_routed ECO_TO=14_eco $(PLACE_ROUTE) flow/eco.tcl)
 $(BACKEND_DIR)/15_shift_eco.odb: $(BACKEND_DIR)/14_eco.odb $(call sums,flow/eco.tcl $(BACKEND_INPUTS) $(SHIFT_SDC))
 	$(call backend_logged,15_shift_eco,ECO_MODE=shift ECO_FROM=14_eco ECO_TO=15_shift_eco $(PLACE_ROUTE) flow/eco.tcl)
+$(BACKEND_DIR)/16_ties.odb: $(BACKEND_DIR)/15_shift_eco.odb $(call sums,flow/eco_ties.tcl $(BACKEND_INPUTS))
+	$(call backend_logged,16_ties,ECO_FROM=15_shift_eco ECO_TO=16_ties $(PLACE_ROUTE) flow/eco_ties.tcl)
 $(FINAL_DEF): $(BACKEND_DIR)/$(FINISH_FROM).odb $(call sums,flow/finish.tcl $(BACKEND_INPUTS))
-	$(call backend_logged,16_final,$(PLACE_ROUTE) flow/finish.tcl)
+	$(call backend_logged,17_final,$(PLACE_ROUTE) flow/finish.tcl)
 
 # gds from the routed design, with the kit's cell and sram layouts
 $(FINAL_GDS): $(FINAL_DEF) $(call sums,scripts/stream_gds.py)
