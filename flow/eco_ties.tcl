@@ -29,9 +29,9 @@ proc tie_value {net} {
 
 # macro inputs on shared constant nets
 # Synthesis gives one tie cell to many constant pins, and repair strings repeaters from it
-# across the die. Sign-off's timer carries the tie cell's slow edge through that chain, and
-# the port 1 address pins of one SRAM at its end went over the 0.75 ns slew limit at ss.
-# Each macro's constant pins that hang on a repeater chain get a tie cell of their own.
+# across the die. At the end of such a chain sign-off's timer put the port 1 address pins of
+# one SRAM over the 0.75 ns slew limit at ss, where the router's timer saw 0.1 ns. Each
+# macro's constant pins that hang on a repeater chain get a tie cell of their own.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
