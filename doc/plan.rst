@@ -261,7 +261,9 @@ Feedback FIFO
 -------------
 
 fb_data_i is sampled on the rising edge of fb_clk_i by the feedback input
-register at the pins and written into fb_fifo on every fb_clk_i cycle. The
+register at the pins and written into fb_fifo on every fb_clk_i cycle. After
+the feedback reset, the first word written is the first sample that the input
+register takes, and the register's reset value never enters the FIFO. The
 FIFO holds 16 words of 24 bits in flip-flops. The write pointer is five bits
 wide, Gray coded, and reaches core_clk through a two-flop synchronizer bounded
 by a maximum delay of one core_clk period. The read side computes the level as
