@@ -64,6 +64,7 @@ export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 # eco and finish
 export ECO_HOLD_MARGIN = 0.05
 export TIE_CELL = sky130_fd_sc_hd__conb_1
+export TIE_MIN_WIRE = 800
 export FINISH_FROM = 16_ties
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export NETLIST_REMOVED_CELLS = $(FILL_CELLS) $(TAP_CELL)

@@ -30,8 +30,11 @@ proc tie_value {net} {
 # macro inputs on shared constant nets
 # Synthesis gives one tie cell to many constant pins, and repair strings repeaters from it
 # across the die. At the end of such a chain sign-off's timer put the port 1 address pins of
-# one SRAM over the 0.75 ns slew limit at ss, where the router's timer saw 0.1 ns. Each
-# macro's constant pins that hang on a repeater chain get a tie cell of their own.
+# one SRAM over the 0.75 ns slew limit at ss, where the router's timer saw 0.1 ns. The
+# macro's constant pins on such a chain get a tie cell of their own where the last net is
+# longer than TIE_MIN_WIRE. A tie output has no diffusion, so a tie away from its pins breaks
+# sign-off's antenna rule, as one did for pins on two edges of a macro, and shorter nets
+# keep their repeaters.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -45,6 +48,7 @@ foreach macro [macros] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} continue
         if {![is_repeater [$driver getInst]]} continue
+        if {[$net getWire] eq "NULL" || [[$net getWire] getLength] < $::env(TIE_MIN_WIRE) * 1000} continue
         set value [tie_value $net]
         if {$value eq ""} continue
         dict lappend groups $value $iterm
