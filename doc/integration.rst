@@ -7,35 +7,34 @@ SRAM macros. Its function, resets and budgets are given in the specification,
 and its ports and registers in the interface description. A figure measured
 on a layout names the run that made it.
 
-These notes describe release 1.1, a functional ECO on the routed layout of
-release 1.0. It fixes one erratum of 1.0. The interface description (Register
-map) says that CTRL.START is ignored while BUSY is 1, but 1.0 registered a
-START written in the last busy cycle (the UPDATE cycle that ends an
-adaptation, and the last cycle of each abort) and ran one more adaptation.
-Release 1.1 drops that request. The same ECO corrects the duty cycle of
-dac_clk_o (Clocks). Four gates were added on free sites and one was retired,
-the core_clk mux was resized on its own site, and 17 nets were rerouted. No
-cell of 1.0 moved, and the pins, clock trees, met5 and the supply grid are
-those of 1.0, which sign-off's frozen check holds against the 1.0 database.
-The views of release 1.0 stay in handoff/.
+These notes describe release 1.3, a new layout of the whole block with the
+outline, pins and supply straps of releases 1.0 and 1.1. Its RTL is that of
+1.1 with one erratum mended. After a feedback reset, the feedback FIFO of 1.1
+wrote the input register's reset value as a word, so a START soon after
+fb_rst_n rises could take a zero as Y_BANK word 0 of a valid capture. In 1.3
+no word enters the FIFO unless the input register took it from fb_data_i
+after the reset ended. The feedback lanes are sized, and the timing sheet
+gives their offsets, with the late pin-to-flop delay against the early
+fb_clk_i arrival and the early delay against the late arrival (Clocks). The
+views of release 1.1 stay in handoff/1.1/ and those of 1.0 in handoff/.
 
 Views
 -----
 
-``make handoff`` builds every view of release 1.1 from the final database of
-the ECO layout into build/eco/handoff/ and renews the committed copies of the
-small text views in handoff/1.1/. ``make handoff-1.0`` does the same for
-release 1.0 from its own layout, into build/dpd/handoff/ and handoff/.
-``make signoff`` builds both folders. The rebuilt check of each release's
-sign-off holds each committed copy equal to the one just built, so a committed
-view belongs to the layout that sign-off judged. The first line of each
-committed view names its generator.
+``make handoff`` builds every view of release 1.3 from the final database
+into build/dpd/handoff/ and renews the committed copies of the small text
+views in handoff/1.3/. ``make signoff`` builds the same folder, and sign-off's
+rebuilt check holds each committed copy equal to the one just built, so a
+committed view belongs to the layout that sign-off judged. The first line of
+each committed view names its generator. The views of 1.0 and 1.1 are built
+by the make rules of commit 0af1f8b.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
+     - Release 1.3
      - Release 1.1
      - Release 1.0
    * - layout with fill, streamed from the final DEF (the file that DRC and
@@ -43,32 +42,40 @@ committed view names its generator.
      - dpd_top.gds
      - build only
      - build only
+     - build only
    * - gate netlist without and with supply pins, fill and tap cells left out
      - dpd_top.v, dpd_top.pg.v
      - build only
      - build only
+     - build only
    * - abstract
      - dpd_top.lef
+     - handoff/1.3/
      - handoff/1.1/
      - handoff/
    * - timing models of the functional mode
      - dpd_top.ss_100C_1v60.lib, dpd_top.ff_n40C_1v95.lib
+     - handoff/1.3/
      - handoff/1.1/
      - handoff/
    * - timing models of the shift mode
      - dpd_top.shift.ss_100C_1v60.lib, dpd_top.shift.ff_n40C_1v95.lib
+     - handoff/1.3/
      - handoff/1.1/
      - none
    * - parasitics, maximum RC at ss and minimum RC at ff
      - dpd_top.ss_100C_1v60.spef, dpd_top.ff_n40C_1v95.spef
      - build only
      - build only
+     - build only
    * - constraints of the functional and the shift mode
      - dpd_top.func.sdc, dpd_top.shift.sdc
+     - handoff/1.3/
      - handoff/1.1/
      - handoff/
    * - timing sheet of the DAC and feedback lanes
      - timing_sheet.rst
+     - handoff/1.3/
      - handoff/1.1/
      - doc/
 
@@ -81,13 +88,13 @@ constraints without the input driving cells, which would otherwise be counted
 into every arc. They leave out exceptions given with -to, which bound only the
 clock crossings inside the block.
 
-The views of release 1.0 in handoff/ are those of the layout of the run
-record Closure, written by the hand-off of commit 0393eba's flow, and the run
-record Release 1.0 rebuilt them byte for byte from a clean clone. The views of
-release 1.1 in handoff/1.1/ are those of the ECO layout of the run record
-ECO 1.1, and their release is recorded in the run record Release 1.1. In both
-releases sign-off's rebuilt check held the committed views equal to the
-build.
+The views of release 1.3 in handoff/1.3/ are those of the layout of the run
+record Release 1.3. The views of release 1.0 in handoff/ are those of the
+layout of the run record Closure, and those of release 1.1 in handoff/1.1/
+are those of the ECO layout of the run record ECO 1.1. In each release
+sign-off's rebuilt check held the committed views equal to the build. The
+feedback offsets in the timing sheets of 1.0 and 1.1 pair data and clock of
+the same derate, which understates them by about 0.18 ns at ss.
 
 Outline and pins
 ----------------
@@ -100,9 +107,10 @@ the west and east edges. flow/pins.tcl places them from the floorplan alone,
 each on the nearest free track to its place in the group.
 
 The coordinates are pin centres along the edge, read from the abstract of the
-Four-term pass layout. The abstract in handoff/1.1/ is the reference, and
-the timing sheet gives the pin of each DAC and feedback lane. The ECO moved no
-pin, so the abstract of 1.0 has the same pins.
+Four-term pass layout. The abstract in handoff/1.3/ is the reference, and
+the timing sheet gives the pin of each DAC and feedback lane. Its outline and
+all 191 pins, the supply straps included, are shape for shape those of the
+abstract of 1.1, and 1.1 moved no pin of 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +194,9 @@ Sign-off's IR check feeds each strap at x = 10.92 µm and x = 3,098.22 µm
 tt_025C_1v80 with 5 mW added for each SRAM (macro_mw in
 signoff/dpd.limits.toml). The budget is 3% of each rail (54 mV of 1.8 V) for
 the block alone, from those points inward, and the chip's drop up to the
-points adds to it. In the run record Closure the worst drop is 0.27% (4.9 mV)
-at a power of 145.5 mW on the workload, both estimates for the SRAMs' share.
+points adds to it. In the run record Release 1.3 the worst drop is 0.28%
+(5.1 mV) at a power of 145.7 mW on the workload, both estimates for the SRAMs'
+share.
 
 Clocks
 ------
@@ -230,9 +239,9 @@ clock-to-output delay and one lane delay after the forwarded edge. The DAC
 port is timed against dac_clk_o at its pin with output delays of 7.2 ns and
 -0.6 ns, which the pad ring, the package and the DAC must keep. The block
 holds the data to leave between 0.65 ns (ff) and 3.56 ns (ss) after the
-dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns. On the 1.1
-layout the lanes leave 2.633 to 3.298 ns after the edge at ss, with a spread
-of 0.144 ns, and 0.887 to 1.060 ns at ff, as on 1.0.
+dac_clk_o edge, with a lane-to-lane spread of at most 1.0 ns. On the 1.3
+layout the lanes leave 2.621 to 3.254 ns after the edge at ss, with a spread
+of 0.115 ns, and 0.885 to 1.053 ns at ff.
 
 The DAC samples on the rising edge of dac_clk_o, so only that edge is bound to
 core_clk. The functional constraints hold it to the core_clk insertion budget
@@ -249,47 +258,52 @@ output bound as the rising edge, a bound with no basis in the DAC port's
 requirements, and the router timed that edge 0.378 ns over it.
 
 The high time is the longer one, because dac_clk_o falls later after core_clk
-than it rises. On 1.0 the edges parted first at the core_clk mux at the root
-of the tree, a mux2_8 data mux, which falls 0.30 ns slower than it rises at
-ss. Release 1.1 has a mux2_4 on the same site, the size that parts
-the edges least, which raises the core_clk insertion at ss from 3.213 ns to
-3.310 ns. The DAC branch still adds about 0.18 ns at ss, in its clkbuf_4 pad
-on a 410 µm wire, the leaf inverter and the buf_4 driver. That part stays,
-because the pad cannot grow in place (a tap and a clock inverter abut it) and
-any added stage would push the rising edge past its 3.5 ns bound, which it
-meets by 3 ps at ss.
+than it rises. The core_clk mux at the root of the tree is a mux2_4, the mux2
+size that parts the edges least (the mux2_8 of 1.0 falls 0.30 ns slower than
+it rises at ss). The DAC leaf hangs from a higher net of the tree through a
+clkbuf_8 pad at that net's driver, which drives the wire to the south edge.
+
+The rising edge has a narrow window. In the functional mode it must leave
+within 3.5 ns of core_clk at ss, and in the shift mode, where dac_clk_o
+follows scan_clk, it must leave no earlier than the scan_clk arrival at the
+register nearest the mean, plus the hold uncertainty, at every corner. On the
+1.3 layout it leaves 3.485 ns after core_clk at ss in the router's timing,
+15 ps inside the bound, and the shift-mode hold at the pin is +0.051 ns at ff
+(run record Release 1.3).
 
 fb_clk_i is timed at its pin, with input delays of 5.5 ns and 1.2 ns on
 fb_data_i. The capture flops sit at their pins on a balanced fb_clk_i tree,
 and each lane's pin-to-flop delay is matched to the tree's insertion at its
-flop within 0.6 ns.
+flop within 0.6 ns at ss and ff. Data and clock start at different pins, so
+the late pin-to-flop delay is held against the early clock arrival and the
+early delay against the late arrival. On the 1.3 layout the lanes lie from
+-0.373 to 0.372 ns of the insertion at ss and from -0.187 to 0.005 ns at ff.
 
 .. list-table::
    :header-rows: 1
 
-   * - Insertion on the 1.1 layout (ns)
+   * - Insertion on the 1.3 layout (ns)
      - ss_100C_1v60
      - ff_n40C_1v95
    * - core_clk, at the register and SRAM clock pins (at most 3.5 ns at ss)
-     - 3.310, skew 0.222
-     - 1.238
+     - 3.173, skew 0.205
+     - 1.190, skew 0.133
    * - dac_clk_o rising edge, at its pin from the core_clk pin, early to late
        (late at most 3.5 ns at ss)
-     - 3.164 to 3.497
-     - 1.166 to 1.288
+     - 3.154 to 3.485
+     - 1.176 to 1.300
    * - dac_clk_o, high and low time at its pin (each at least 5.0 ns)
-     - 5.868 and 5.211
-     - 5.668 and 5.432
+     - 5.688 and 5.409
+     - 5.594 and 5.513
    * - fb_clk_i, at the feedback capture flops, early to late (at most 3.0 ns
        at ss)
-     - 1.597 to 1.773
-     - 0.603 to 0.671
+     - 1.817 to 2.010
+     - 0.683 to 0.756
 
-The figures are those of the run record ECO 1.1. The timing sheet of 1.1
-(handoff/1.1/timing_sheet.rst) gives the insertion of dac_clk_o and fb_clk_i,
+The figures are those of the run record Release 1.3. The timing sheet of 1.3
+(handoff/1.3/timing_sheet.rst) gives the insertion of dac_clk_o and fb_clk_i,
 the high and low time of dac_clk_o, and every lane's window and slack at both
-corners, from the run that writes the views. The sheet of 1.0
-(doc/timing_sheet.rst) has the same tables without the high and low time.
+corners, from the run that writes the views.
 
 Constraints
 -----------
@@ -309,18 +323,14 @@ The block has two timing modes.
      - 0
      - 0
      - core_clk, dac_clk_o, fb_clk_i, apb_clk
-     - constraints/func.sdc with eco/dac_clock.sdc.patch
-     - handoff/1.1/dpd_top.func.sdc
+     - constraints/func.sdc
+     - handoff/1.3/dpd_top.func.sdc
    * - shift
      - 1
      - a scan_clk input
      - scan_clk
      - constraints/shift.sdc
-     - handoff/1.1/dpd_top.shift.sdc
-
-The ECO reads a patched copy of the functional constraints, which holds the
-falling edge of dac_clk_o by its pulse width (Clocks). Release 1.0 reads
-constraints/func.sdc as it stands, and its chip files are in handoff/.
+     - handoff/1.3/dpd_top.shift.sdc
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, or from the forwarded clock's pin for the DAC and feedback ports
@@ -401,16 +411,17 @@ scan_en is a scan_clk input with its own buffer tree.
      - 716
      - core_clk
    * - 7
-     - 710
+     - 711
      - core_clk, fb_clk_i, apb_clk
 
-The chain lengths are those of the Four-term pass layout, and the layout of
-the run record Closure has the same. The project's scan shift check shifts a
+The chain lengths are those of the layout of the run record Release 1.3,
+where chain 7 holds the FIFO's valid flag as well (710 flip-flops on 1.0 and
+1.1). The project's scan shift check shifts a
 pattern through every chain of the final netlist.
 
 Scan shift runs at 25 MHz (scan_clk at 40.0 ns). The shift mode times both the
 shift and the capture paths, with every port 10 ns in and out from the mean
-scan_clk arrival. Release 1.1 hands off timing models of the shift mode
+scan_clk arrival. Releases 1.1 and 1.3 hand off timing models of the shift mode
 (Shift-mode models and model check), so the chip can time scan shift through
 the block on those models. Scan shift can also be timed on the netlist.
 Either dpd_top.v is timed alone with the SPEF of the corner and
@@ -421,17 +432,16 @@ Release 1.0 has functional models only.
 Shift-mode models and model check
 ---------------------------------
 
-In release 1.1 the shift mode has Liberty models of its own,
+The shift mode has Liberty models of its own,
 dpd_top.shift.ss_100C_1v60.lib and dpd_top.shift.ff_n40C_1v95.lib, with the
 libraries dpd_top_shift_ss_100C_1v60 and dpd_top_shift_ff_n40C_1v95 and the
 cell dpd_top. flow/views.tcl writes them as it writes the functional models,
 one corner in a session of its own, from the shift constraints without the
 input driving cells, on the SPEF that the functional session of the same
 corner wrote. The make variable VIEW_MODES in flow/handoff.mk names the
-modes whose models are handed off. The hand-off of 1.1 sets it to func shift,
-which puts the shift models in build/eco/handoff/ and handoff/1.1/, where
-sign-off's rebuilt check holds them like the other views. The hand-off of 1.0
-keeps the default, func, which gives exactly the views of release 1.0.
+modes whose models are handed off, func and shift, which puts the shift
+models in build/dpd/handoff/ and handoff/1.3/, where sign-off's rebuilt check
+holds them like the other views.
 
 .. list-table::
    :header-rows: 1
@@ -483,16 +493,17 @@ a table over a few input slews and output loads, which the timer
 interpolates where flat timing computes every stage, so a sound model differs
 by some picoseconds. An arc that lost a derate, a clock or its corner differs
 by a tenth of a nanosecond or more. make model-check-bad adds 0.2 ns to the
-setup arc of modem_data_i[5] in a copy of the functional ss model of the 1.0
-layout, and the check must fail on that port alone::
+setup arc of modem_data_i[5] in a copy of the functional ss model, and the
+check must fail on that port alone (on the 1.3 layout)::
 
-   FAIL  modem_data_i[5] setup rise: flat 3.6496, model 3.45, difference -0.1996
+   FAIL  modem_data_i[5] setup fall: flat 3.4015, model 3.2017, difference -0.1998
+   FAIL  modem_data_i[5] setup rise: flat 3.7381, model 3.5381, difference -0.2000
 
-On the 1.1 layout (run record ECO 1.1), make model-check passes every model
-against the tolerance of 20 ps. A positive difference is a model arrival later
-than flat timing. The functional models have two fewer checks than on 1.0,
-because the 1.1 constraints give the falling edge of dac_clk_o no output
-delay.
+On the 1.3 layout (run record Release 1.3), make model-check passes every
+model against the tolerance of 20 ps. A positive difference is a model arrival
+later than flat timing. The functional models have two fewer checks than on
+1.0, because since 1.1 the constraints give the falling edge of dac_clk_o no
+output delay.
 
 .. list-table::
    :header-rows: 1
@@ -503,19 +514,19 @@ delay.
      - At
    * - dpd_top.ss_100C_1v60.lib
      - 682
-     - +8.2
-     - dac_data_o[16], latest falling arrival
+     - +8.3
+     - dac_data_o[13], latest falling arrival
    * - dpd_top.ff_n40C_1v95.lib
      - 682
      - +2.2
-     - dac_data_o[16], latest falling arrival
+     - dac_data_o[13], latest falling arrival
    * - dpd_top.shift.ss_100C_1v60.lib
      - 724
-     - +12.0
-     - scan_out[7], latest rising arrival
+     - +11.5
+     - dac_data_o[13], latest falling arrival
    * - dpd_top.shift.ff_n40C_1v95.lib
      - 724
-     - +3.8
+     - +3.7
      - dac_clk_o, latest falling arrival
 
 The check does not compare the arcs of a clock's source port (core_clk,
@@ -530,7 +541,8 @@ the insertion of the capturing clock inside the arc, so under that bound they
 give more slack than flat timing. Flat timing also ends the bound at pins that
 have no check, such as antenna diodes. The reset bound must be timed on the
 netlist. The figures below are worst slacks of the bound in ns, from make
-model-check on the 1.1 layout.
+model-check on the 1.3 layout, whose report gives no bound for the falling
+edges of apb_rst_n and fb_rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -541,35 +553,25 @@ model-check on the 1.1 layout.
      - ff flat
      - ff model
    * - core_rst_n, rise
-     - 7.014
-     - 8.871
-     - 9.648
-     - 10.314
+     - 6.751
+     - 8.541
+     - 9.575
+     - 10.216
    * - core_rst_n, fall
-     - 6.681
-     - 12.303
-     - 9.638
-     - 11.619
+     - 9.061
+     - 11.782
+     - 10.439
+     - 11.468
    * - apb_rst_n, rise
-     - 9.822
-     - 11.047
-     - 10.650
-     - 11.123
-   * - apb_rst_n, fall
-     - 9.702
-     - none
-     - 10.633
-     - none
+     - 10.150
+     - 11.572
+     - 10.766
+     - 11.296
    * - fb_rst_n, rise
-     - 10.199
-     - 11.678
-     - 10.791
-     - 11.341
-   * - fb_rst_n, fall
-     - 10.433
-     - none
-     - 10.873
-     - none
+     - 10.899
+     - 12.690
+     - 11.010
+     - 11.683
 
 Checks that neither side times are listed in the report and not counted:
 test_mode and apb_penable in both modes, scan_clk, scan_en, scan_out, the
@@ -593,30 +595,25 @@ which no cell meets.
 Checked and not checked
 -----------------------
 
-make handoff on the Four-term pass layout, and again on the layouts of the
-run records Closure and ECO 1.1, checked the following:
+make handoff on the layout of the run record Release 1.3 checked the
+following:
 
 - The abstract's VPWR and VGND pins equal the DEF's met5 straps, 75 and 76
   of them.
 - The chip's SDC of each mode gives the same setup and hold slack at every
-  port and over the design as the block's file at ss, within 1 ps.
+  port and over the design as the block's file at ss and at ff, within 1 ps.
 - Each model, each SPEF and each table of the timing sheet was written in a
   session with one corner loaded.
+- The functional models agree with flat timing of the netlist and SPEF under
+  the chip's functional SDC within 8.3 ps at ss and 2.2 ps at ff, and the
+  shift models under the chip's shift SDC within 11.5 ps at ss and 3.7 ps at
+  ff, where the model check allows 20 ps.
 - Sign-off's rebuilt check passes on the committed views against that build.
 
-OpenSTA, reading the netlist and the ss SPEF of the Four-term pass layout,
-gives the same worst setup and hold slack under the chip's and the block's
-file of each mode, within 0.1 ps, and reads the chip's files without the
-sign-off command's procedures.
-
-On the 1.1 layout (run record ECO 1.1) these were checked as well:
-
-- The functional models against flat timing of the netlist and SPEF under
-  the chip's functional SDC, within 8.2 ps at ss and 2.2 ps at ff, where the
-  model check allows 20 ps.
-- Scan shift with a timing model. The shift models agree with flat timing
-  under the chip's shift SDC within 12.0 ps at ss and 3.8 ps at ff.
-- The chip's SDC against the block's at ff, within 1 ps in both modes.
+On the Four-term pass layout, OpenSTA, reading the netlist and the ss SPEF,
+gave the same worst setup and hold slack under the chip's and the block's
+file of each mode, within 0.1 ps, and read the chip's files without the
+sign-off command's procedures. That was not repeated on the 1.3 layout.
 
 These were not checked:
 
@@ -628,10 +625,11 @@ These were not checked:
 - The arcs of the models' clock ports (minimum period, pulse width and clock
   tree path), which the model check does not compare.
 
-The whole sign-off of the run record ECO 1.1 passes on the 1.1 layout, with a
-setup slack of +0.280 ns (func, ss), a hold slack of +0.030 ns (shift, ff)
-and no slew or capacitance miss. The project's clock report, port sheet, scan
-shift, utilization and netlist reset checks pass on the same layout. The
-smallest margin is the rising edge of dac_clk_o, 3 ps inside its 3.5 ns bound
-in the router's timing, which sign-off does not time. The next is the
-shift-mode hold at dac_clk_o at ff, +0.030 ns (+0.028 ns on 1.0).
+The whole sign-off of the run record Release 1.3 passes on the 1.3 layout from
+a clean clone, with a setup slack of +0.328 ns (func, ss), a hold slack of
++0.111 ns (shift, ff) and no slew or capacitance miss. The project's clock
+report, port sheet, scan shift, utilization and netlist reset checks pass on
+the same layout. The smallest margin is the rising edge of dac_clk_o, 15 ps
+inside its 3.5 ns bound in the router's timing, which sign-off does not time.
+The next is the shift-mode hold at dac_clk_o at ff, +0.051 ns in the router's
+timing.

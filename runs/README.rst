@@ -157,3 +157,53 @@ stands beside this table.
      - 0
      - as their layouts
      - Releases signed off again, and the SRAM views' open checks tried again
+   * - 2026-12-26
+     - first layout of 1.3: the flow of 1.0 with the mux2_4 from the tree stage
+     - GDS
+     - -1.184 (dac_clk_o, router's timing, ss)
+     - -1.184
+     - +0.136 (shift, ff)
+     - 0 router markers
+     - 0
+     - not taken (core_clk tree failed the clock report)
+     - Release 1.3
+   * - 2026-12-26
+     - 250 µm clusters, DAC leaf 0.15 ns ahead of the mean
+     - GDS, clock report, port sheet
+     - +0.143 (func, ss)
+     - 0
+     - -0.093 (shift, ss, at dac_clk_o)
+     - 0 router markers
+     - 0
+     - not taken
+     - Release 1.3
+   * - 2026-12-26
+     - 250 µm clusters, 0.25 ns slew aim, working build
+     - GDS, views, own checks, whole sign-off (SIGNOFF FAIL: electrical, 5 tied SRAM pins over the slew limit)
+     - +0.328 (func, ss)
+     - 0
+     - +0.111 (shift, ff)
+     - 0 router markers
+     - 0
+     - 678,982 (90,371 cells)
+     - Release 1.3
+   * - 2026-12-26
+     - tie cells for every SRAM's constant pins on repeater nets, clean clone
+     - GDS, views, whole sign-off stopped once antenna had failed (u_ybank0's tie net)
+     - +0.328 (func, ss)
+     - 0
+     - +0.111 (shift, ff)
+     - 0 router markers
+     - not run
+     - as above, 9 ties added
+     - Release 1.3
+   * - 2026-12-26
+     - Release 1.3, clean clone of commit 26c8442, tie ECO on the one net over 800 µm
+     - GDS, views, own checks, whole sign-off with --record (SIGNOFF PASS, 30 passed)
+     - +0.328 (func, ss)
+     - 0
+     - +0.111 (shift, ff)
+     - 0 router markers
+     - 0
+     - 678,986 (90,372 cells)
+     - Release 1.3

@@ -9,40 +9,53 @@ the amplifier feedback, aligns them, and adapts its weights by block LMS with
 indirect learning. Software controls it over APB3. The specification is
 doc/plan.rst and the ports and registers are in doc/interface.rst.
 
-![routed block](runs/2026-12-24-eco-1.1.png)
+![routed block](runs/2026-12-26-release-1.3.png)
 
-The block is **signed off** and released as 1.1, a functional ECO on the
-routed layout of release 1.0. `make signoff-1.0` and `make signoff-1.1` build each release from a clean clone into an empty build folder and give SIGNOFF PASS for its configuration (signoff/dpd.toml, signoff/dpd_eco.toml) at level dpd in both modes at ss, tt and ff, with the project's clock report, port sheet, scan shift, utilization and netlist reset checks passing on its layout (run records Release 1.1 and SRAM views 1.2); both were signed off again with PASS on 2026-12-25 in the working build (run record Releases signed off again). signoff/pending holds rows of release 1.2 only. The RTL of 1.0 is frozen as of
-the commit "SRAM port 1 clock tied low" (runs/); release 1.1 applies the
-patches in eco/ to copies of rtl/, tb/ and constraints/, so release 1.0
-still rebuilds exactly. `make handoff-1.1` gives the released views.
+The block is **signed off** and released as 1.3, a new layout of the whole
+block from synthesis to GDS on the sources in rtl/, tb/ and constraints/.
+`make signoff` builds it from a clean clone into an empty build folder and
+gives SIGNOFF PASS for its configuration (signoff/dpd.toml) at level dpd in
+both modes at ss, tt and ff, with the project's clock report, port sheet,
+scan shift, utilization and netlist reset checks passing on its layout (run
+record Release 1.3). `make handoff` renews the released views in
+handoff/1.3/, which doc/integration.rst describes. The tools that run each
+step are listed in tools/README.rst.
 
-Release 1.2, the block signed off against SRAM timing views simulated at
-ss, tt and ff, is in progress and **not signed off**: its views, its ECO and
-its sign-off have run, and the SRAMs' own output edges break the block's slew
-limits (see below). `make signoff` and `make handoff` stand for 1.2.
+Release 1.0 (handoff/, doc/timing_sheet.rst) was the first layout, and
+release 1.1 (handoff/1.1/) a functional ECO on it. Their make rules, and those
+of the unreleased 1.2 (an ECO of 1.1 timed against simulated SRAM views), run
+at commit 0af1f8b: `make signoff-1.0`, `make signoff-1.1`, `make eco`,
+`make signoff-1.2`, `make rel12-eco` and `make sram-paths`. Release 1.3 needs
+none of their scripts, patches or configurations, which stay in the tree
+outside the build and CI: eco/, flow/eco.mk, flow/eco*.tcl, flow/rel12.mk,
+flow/rel12_plan.tcl, flow/sram_paths.mk, scripts/eco_cone.py,
+scripts/def_splice.py, scripts/sram_paths.py, scripts/sram_paths.tcl,
+tools/eco_diff.sh, signoff/dpd_eco.toml and signoff/dpd_12.toml. The
+feedback offsets in the timing sheets of 1.0 and 1.1 pair data and clock of
+the same derate, which understates them by about 0.18 ns at ss.
 
-### What 1.1 changes against 1.0
+### What 1.3 changes against 1.1
 
 | Change | Where |
 |---|---|
-| Erratum of 1.0: a CTRL.START written in the last busy cycle (the UPDATE cycle that ends an adaptation, or the last cycle of an abort) started one more adaptation, against the interface description (Register map). 1.1 ignores it, as the description says. | eco/start_busy.rtl.patch |
-| A bench run that places START in each cycle around the end of an adaptation and in the last busy cycle of each abort; it fails on the 1.0 RTL with six errors and passes on 1.1 | eco/start_busy.tb.patch |
-| The ECO on the routed layout of 1.0: four gates added, one retired, 17 nets rerouted, no cell of 1.0 moved; cells, pins, clock trees, met5 and the supply grid held by sign-off's frozen check | flow/eco_*.tcl, run record ECO 1.1 |
-| dac_clk_o's duty cycle: the clock mux (a data mux2_8 that fell 0.30 ns slower than it rose) is a mux2_4 on the same site; high and low time at the pin at ss went from 5.988 / 5.077 ns to 5.868 / 5.211 ns | flow/eco_dac_clock.tcl |
-| The falling edge of dac_clk_o is held by a 5.0 ns minimum high and low time at the pin in place of an output bound with no basis in the DAC port's requirements | eco/dac_clock.sdc.patch |
-| Timing models of the shift mode, every model compared with flat timing (largest difference 12.0 ps), the chip SDC read back at ss and ff, the timing sheet with dac_clk_o's high and low time | handoff/1.1/, doc/integration.rst |
-| `make signoff` ends with an error that names a failed own check unless its key stands in signoff/pending | Makefile |
+| Erratum of 1.1: after a feedback reset the FIFO wrote the input register's reset value as a word, so a START soon after fb_rst_n rose could make a zero Y_BANK word 0 of a valid capture (specification, Feedback FIFO). A valid flag beside the input register, cleared with it and set at each fb_clk_i edge, enables the storage write and the write pointer | rtl/fb_fifo.sv |
+| A bench run that releases a feedback reset held across START in each cycle around the start of FLUSH, with the boundary around the FIFO restart, and checks every word of each valid capture against fb_data_i; it fails on the FIFO of 1.1 with one error at word 0. The y bank check no longer uses words 0 to 2 to locate the run, and now compares words 0 to 15 one by one | tb/, `make fb-release`, tests/cases/fb_fifo_unsampled_word.patch |
+| The feedback window by the stated method: late pin-to-flop delay against the early fb_clk_i arrival, early delay against the late arrival, in the port sheet and in the lane sizing; a bad case that passes the old pairing and fails the new | scripts/port_sheet.tcl, flow/feedback_lanes.tcl, `make port-sheet-pairing-bad` |
+| The comment over dac_clk_o's 5.0 ns high and low time calls it the block's own bound, for the chip to confirm against the DAC | constraints/func.sdc, handoff/1.3/dpd_top.func.sdc |
+| A new layout: the RTL, bench and constraints of 1.1 folded into rtl/, tb/ and constraints/, the core_clk mux a mux2_4 from the tree stage, a shallower core_clk tree and a DAC leaf whose input edge stays under 0.5 ns, so that dac_clk_o meets its 3.5 ns bound; the outline and all 191 pins are those of 1.1 | flow/, run record Release 1.3 |
+| An ECO stage on the routed layout gives an SRAM's constant inputs a tie cell of their own where the repeater net that carries the constant is longer than 800 µm, since sign-off found five port 1 address pins at the end of such a net over the slew limit | flow/eco_ties.tcl |
 
-### Release 1.2, in progress
+### SRAM views, not released
 
-Every SRAM path of 1.1 is timed against the kit's typical view (TT, 1.8 V,
-25 C) derated by 10%. Release 1.2 replaces that view by Liberty simulated in
-ngspice at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (sram/README.rst, run
-records SRAM characterization and SRAM path classes 1.2). Release 1.2 is
-**not signed off**: its sign-off finds SRAM output slews above the block's
-limits, which no ECO can mend, and the views' own sign-off has its arcs
-check open (below). State:
+Every SRAM path of 1.0, 1.1 and 1.3 is timed against the kit's typical view
+(TT, 1.8 V, 25 C) derated by 10%, so those figures are estimates. The views
+below replace that view by Liberty simulated in ngspice at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95 (sram/README.rst, run records SRAM
+characterization and SRAM path classes 1.2). They are not part of a release.
+Release 1.2, the ECO of 1.1 timed against them, is **not signed off**: its
+sign-off finds SRAM output slews above the block's limits, which no ECO can
+mend (below), and it was made on the 1.1 layout, so it carries none of the
+mends of 1.3.
 
 | Part | Where | State |
 |---|---|---|
@@ -53,85 +66,88 @@ check open (below). State:
 | Own recheck in ngspice at one grid point of each arc | sram/recheck.py, `make sram-recheck`, `make sram-recheck-bad` | run at ss, tt and ff at the slews that the views state: 31, 48 and 42 of 56 arcs pass; every read delay, every setup and hold at tt and every hold at ff passes; misses listed below |
 | Clock limits tried again above their bisected edges, at row 0 and at the last row | sram/clock_scan.py, `make sram-clock-scan`, sram/results/clock_scan/ | trials at and above some views' high time, low time and period fail, all at row 0 (below); the views are unchanged |
 | Sign-off of the views | signoff/sram_views.toml | third whole run (2026-12-25): lock, rebuilt, liberty and logic (384 of 384) pass; reference not applicable (the kit has no tables at these corners); arcs, open on a tool row of signoff/pending, was not concluded (that run was stopped after 2 h 50 min with no arcs deck finished). Tried again on 2026-12-25: a configuration of the 1 kbyte macro at tt alone (build/explore) ran its four arcs decks side by side, and the first of them took 2 h 58 min for the first of its two transients (run record Releases signed off again). Earlier runs and the cause of their unread benches: run record SRAM characterization. The ngspice recheck stands in for arcs |
-| Release 1.2 constraints (the SRAMs' 10% derate dropped, 5% OCV kept) and configuration | eco/1.2/, flow/rel12.mk, signoff/dpd_12.toml | whole run again on 2026-12-25 (`make signoff-1.2`) on the views with one-point constraint tables: SIGNOFF OPEN, 29 passed; open only on its rows of signoff/pending: electrical (SRAM output slews at every corner), rebuilt (handoff/1.2 not committed) and record (no row in runs/signoff.csv). Setup +0.164 ns, hold +0.030 ns; frozen, goals, DRC and LVS pass; no note that SRAM paths are estimates (run records SRAM path classes 1.2 and Releases signed off again) |
-| ECO of 1.2 on the routed 1.1 layout: a buf_4 at dout0[6] and dout0[2] of the weights SRAM | flow/eco_12_read.tcl, flow/rel12_plan.tcl, `make rel12-eco` | read class at ss from -0.380 to +0.164 ns; two cells added, four nets rerouted |
-| SRAM path classes at ss, tt and ff in both modes, kit view against the new views, before and after the ECO | scripts/sram_paths.py, `make sram-paths`, `make sram-paths-1.2` | run record SRAM path classes 1.2 |
-
-The SRAM paths of 1.0 and 1.1 therefore stay estimates: their figures below
-keep "est.", and release 1.1 stays the released block.
 
 ## Targets and results
 
-Figures of release 1.1 come from the run record Release 1.1: `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone brought to commit bb2ce7a, whose
-sign-off of 1.1 judged that commit (run records ECO 1.1 and Release 1.1).
-Release 1.0's figures are those of the run records Closure and Release 1.0
-where they differ. Figures marked est. rest on the SRAMs' typical-only timing
-view, derated by 10% at ss and ff, or on the 5 mW taken for each SRAM.
+Figures of release 1.3 come from the run record Release 1.3: `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 26c8442 with an empty build
+folder, which built the layout, its views and the project's checks and gave
+SIGNOFF PASS (30 passed).
+Figures marked est. rest on the SRAMs' typical-only timing view, derated by
+10% at ss and ff, or on the 5 mW taken for each SRAM.
 
-| Target | Limit | 1.1 | Run |
+| Target | Limit | 1.3 | Run |
 |---|---|---|---|
 | modem-to-DAC latency | at most 11 cycles | 10 | bench, test=transmit |
 | transmit throughput | 1 sample per cycle | 1.0 | bench, test=workload |
 | LMS pass | at most 10 cycles per sample | 5.02 | bench, test=workload |
 | CTRL.START while BUSY is 1 | ignored (Register map) | ignored in every placement; 1.0 started one more adaptation in the last busy cycle | bench, test=reset_core and test=start_busy |
-| coverage | 90% of lines and branches | 99.2%, 99.2% | Release 1.1 |
-| mutants | caught | 100% of all, 90% of control | Release 1.1 |
-| size | about 40,000 cells, NUM_TERMS 4 to 6 | 44,449 cells from the patched RTL (1.0: 44,297), NUM_TERMS = 4 | Release 1.1 |
-| SRAM area | 2,467,000 µm² | 2,467,020 µm² | Release 1.1 |
-| die area | 6,469,000 to 6,470,000 µm² | 3,109.14 x 2,080.80 µm, 6,469,498.5 µm² | Release 1.1 |
-| ECO against 1.0 | goals set from the edits | 4 cells added, 1 removed, 1 resized, 0 moved, 17 nets rerouted; frozen passes | Release 1.1 |
-| setup, both modes, ss/tt/ff | no negative slack | +0.280 ns (func, ss); SRAM read paths, LMS pass, Farrow stage and SRAM write setup est. | Release 1.1 |
-| hold, both modes, ss/tt/ff | no negative slack | +0.030 ns (shift, ff; 1.0: +0.028); SRAM paths est. | Release 1.1 |
-| routing | no router marker, signals on met1 to met4 | 0 markers | Release 1.1 |
-| antenna | no violation | 0 | Release 1.1 |
-| slew and capacitance | Liberty and SDC limits | 0 misses | Release 1.1 |
-| clock-pin slew at tt | at most 150 ps | 114 ps | Release 1.1 |
-| core_clk tree at ss | insertion at most 3.5 ns, skew at most 0.7 ns | 3.310 ns (1.0: 3.213), 0.222 ns | Release 1.1, clock report |
-| fb_clk_i tree at ss | insertion at most 3.0 ns, skew at most 0.5 ns | 1.773 ns, 0.154 ns | Release 1.1, clock report |
-| DAC lanes at the pins | 0.65 (ff) to 3.56 ns (ss) after dac_clk_o, spread at most 1.0 ns | 0.887 to 3.298 ns, spread 0.144 ns | Release 1.1, port sheet |
-| dac_clk_o at its pin | high and low at least 5.0 ns (the block's own bound); rising edge at most 3.5 ns after core_clk | 5.868 / 5.211 ns (ss), 5.668 / 5.432 ns (ff); rising edge 3.497 ns (ss, the router's timing) | Release 1.1, port sheet |
-| feedback lanes | pin-to-flop within 0.6 ns of fb_clk_i insertion | within 0.224 ns | Release 1.1, port sheet |
-| scan chains | every chain shifts a pattern through | 8 of 8 | Release 1.1, scan shift |
-| outputs after reset | no unknown control output | none, RTL and final netlist | Release 1.1, reset check |
-| timing models | within 20 ps of flat timing | 12.0 ps at most (shift, ss) | ECO 1.1, model check |
-| power (workload, tt) | | 145.5 mW (est.) | Release 1.1 |
-| static IR drop | 3% per rail | 0.27% (est.) | Release 1.1 |
-| DRC | clean | clean | Release 1.1 |
-| LVS | clean | clean (SRAMs as black boxes) | Release 1.1 |
+| feedback words after a feedback reset | every Y_BANK word a sample that fb_data_i carried (Feedback FIFO) | every word of every valid capture, releases around the start of FLUSH; 1.1 took a zero as word 0 | bench, test=reset_fb and test=fb_release |
+| coverage | 90% of lines and branches | 99.2%, 99.2% | Release 1.3 |
+| mutants | caught | 100% of all, 90% of control | Release 1.3 |
+| size | about 40,000 cells, NUM_TERMS 4 to 6 | 44,680 cells (1.1: 44,449), NUM_TERMS = 4 | Release 1.3 |
+| SRAM area | 2,467,000 µm² | 2,467,020 µm² | Release 1.3 |
+| die area | 6,469,000 to 6,470,000 µm² | 3,109.14 x 2,080.80 µm, 6,469,498.5 µm², the outline and pins of 1.0 and 1.1 | Release 1.3 |
+| setup, both modes, ss/tt/ff | no negative slack | +0.328 ns (func, ss); SRAM read paths, LMS pass, Farrow stage and SRAM write setup est. | Release 1.3 |
+| hold, both modes, ss/tt/ff | no negative slack | +0.111 ns (shift, ff); SRAM paths est. | Release 1.3 |
+| routing | no router marker, signals on met1 to met4 | 0 markers | Release 1.3 |
+| antenna | no violation | 0 | Release 1.3 |
+| slew and capacitance | Liberty and SDC limits | 0 misses | Release 1.3 |
+| clock-pin slew at tt | at most 150 ps | 117 ps | Release 1.3 |
+| core_clk tree at ss | insertion at most 3.5 ns, skew at most 0.7 ns | 3.173 ns, 0.205 ns | Release 1.3, clock report |
+| fb_clk_i tree at ss | insertion at most 3.0 ns, skew at most 0.5 ns | 2.010 ns, 0.123 ns | Release 1.3, clock report |
+| DAC lanes at the pins | 0.65 (ff) to 3.56 ns (ss) after dac_clk_o, spread at most 1.0 ns | 0.885 to 3.254 ns, spread 0.115 ns | Release 1.3, port sheet |
+| dac_clk_o at its pin | high and low at least 5.0 ns (the block's own bound); rising edge at most 3.5 ns after core_clk | 5.688 / 5.409 ns (ss), 5.594 / 5.513 ns (ff); rising edge 3.485 ns (ss, the router's timing) | Release 1.3, port sheet |
+| feedback lanes | pin-to-flop within 0.6 ns of fb_clk_i insertion, late data against the early clock and early data against the late clock | within 0.373 ns (ss), 0.187 ns (ff) | Release 1.3, port sheet |
+| scan chains | every chain shifts a pattern through | 8 of 8 | Release 1.3, scan shift |
+| outputs after reset | no unknown control output | none, RTL and final netlist | Release 1.3, reset check |
+| timing models | within 20 ps of flat timing | 11.5 ps at most (shift, ss) | Release 1.3, model check |
+| power (workload, tt) | | 145.7 mW (est.) | Release 1.3 |
+| static IR drop | 3% per rail | 0.28% (est.) | Release 1.3 |
+| DRC | clean | clean | Release 1.3 |
+| LVS | clean | clean (SRAMs as black boxes) | Release 1.3 |
 
 ## Closed and open
 
 Closed: the specification and the review table (doc/design_review.rst), a
-bit-exact reference model (model/), the RTL at full size and frozen for 1.0,
-a self-checking testbench of twelve runs, coverage and mutants above their
-bars, constraints for both modes, the flow from synthesis to GDS with scan,
-clock trees, port lanes, routing, an ECO in each mode, equivalence, gate
-simulation, power, IR drop, DRC and LVS, the hand-off views of both releases
-(handoff/, handoff/1.1/, doc/integration.rst), and the functional ECO of
-release 1.1 with its own sign-off configuration (signoff/dpd_eco.toml).
+bit-exact reference model (model/), the RTL at full size, a self-checking
+testbench of twelve runs, coverage and mutants above their bars, constraints
+for both modes, the flow from synthesis to GDS with scan, clock trees, port
+lanes, routing, an ECO in each mode, equivalence, gate simulation, power, IR
+drop, DRC and LVS, and the hand-off views of releases 1.0, 1.1 and 1.3
+(handoff/, handoff/1.1/, handoff/1.3/, doc/integration.rst).
 
-Open, with the reason for each (run record ECO 1.1, Open and unchecked):
+Open, with the reason for each (run record Release 1.3 and the records it
+names):
 
-- dac_clk_o's rising edge meets its 3.5 ns bound by 3 ps at ss in the
-  router's timing, after the smaller clock mux added 0.1 ns to the core_clk
-  tree; sign-off's timer finds no path to a clock port and does not time it.
-- The DAC branch still parts dac_clk_o's edges by about 0.18 ns at ss; its pad
-  cannot grow in place and another stage would break the rising-edge bound.
+- dac_clk_o's rising edge meets its 3.5 ns bound by 15 ps at ss in the
+  router's timing, and its shift-mode hold at the pin is +0.051 ns at ff. The
+  two bounds leave the edge a window of a few tens of picoseconds, which the
+  depth of the core_clk tree sets; sign-off's timer finds no path to a clock
+  port in the functional mode and does not time the first.
 - The 5.0 ns minimum high and low time of dac_clk_o is the block's own figure,
-  since the specification gives none for the DAC's clock input.
-- Release 1.2 is not signed off. Its sign-off (signoff/dpd_12.toml) fails
-  the slew limits at the SRAMs' dout0 pins at ss, tt and ff, and at the read
-  registers' D pins at ss: the macros' simulated output edges take 0.24 to
-  3.1 ns. No buffer or size at the pin changes the macro's own edge, and a
-  buffer beside the pin would only move the miss onto its own input (the 2
-  kbyte macro falls in 1.70 ns at ss even at a 2 fF load); this calls for an
-  SRAM with a stronger output stage, or for a limit on these pins agreed with
-  the chip (signoff/pending, run records SRAM path classes 1.2 and Releases
-  signed off again). Its hand-off views are not committed until then. Its
-  whole sign-off ran again on 2026-12-25 on the views with one-point
-  constraint tables: SIGNOFF OPEN, 29 passed, open only on its three pending
-  rows (electrical, rebuilt, record), setup +0.164 ns, hold +0.030 ns
+  since the specification gives none for the DAC's clock input. dac_clk_o is
+  high 0.28 ns longer than low at ss (5.688 and 5.409 ns).
+- test=fb_release releases the feedback reset only in the middle of a cycle,
+  at the nominal feedback frequency and one feedback clock phase a seed, and
+  moves the boundary at most one cycle past the restart. The bench builds
+  NUM_TERMS = 4 only; the same run at NUM_TERMS = 6 was made by hand and is
+  not part of make test (run record Release 1.3, tb/README.rst).
+- The pin-to-y-bank delay of 9 to 10 core_clk cycles in the specification
+  (Feedback FIFO) is derived from the RTL and seen in simulation, not timed
+  on the layout.
+- The port sheet's bad case slows one lane by a fixed choice (fb_data_i[3]
+  on this layout), and a new layout may need another lane.
+- Release 1.2 is not signed off. Its sign-off (signoff/dpd_12.toml, at commit
+  0af1f8b) fails the slew limits at the SRAMs' dout0 pins at ss, tt and ff,
+  and at the read registers' D pins at ss: the macros' simulated output edges
+  take 0.24 to 3.1 ns. No buffer or size at the pin changes the macro's own
+  edge, and a buffer beside the pin would only move the miss onto its own
+  input (the 2 kbyte macro falls in 1.70 ns at ss even at a 2 fF load); this
+  calls for an SRAM with a stronger output stage, or for a limit on these
+  pins agreed with the chip (signoff/pending, run records SRAM path classes
+  1.2 and Releases signed off again). Its last whole sign-off, on 2026-12-25,
+  gave SIGNOFF OPEN, 29 passed, open only on its three pending rows.
 - The views' own sign-off: logic passes 384 of 384 since the netlist's supply node was renamed (sign-off's decks set `.param vdd`, which ngspice put in place of a node named vdd) and port 1 got vectors. arcs stopped in earlier runs with "no delay could be simulated"; in the third whole run it went on to simulate, and that run was stopped after 2 hours 50 minutes with no arcs deck finished. Tried again on 2026-12-25: a configuration of the 1 kbyte macro at tt alone ran its four arcs decks side by side, and the first of them took 2 hours 58 minutes for the first of its two transients, so a whole run needs the logic benches' 105 minutes and then two rounds of arcs decks of several hours each (run record Releases signed off again).It stays a tool row in signoff/pending, and the recheck stands in for it (run records SRAM characterization and Releases signed off again)
 - The own recheck of the views (make sram-recheck), at the slews that each view states for its constraints: every read delay passes, and every transition but two of the 2 kbyte macro's (dout0 fall at ss, 6.4%; rise transition at ff, 5.1%). Both misses are at dout0[31], and the read grid loads each bit by its position (bit modulo 4 picks one of the four loads), so the 12 fF column of a table holds bits 2, 6, ..., 30 only, while the recheck loads all 32 bits alike; bit 31 was characterized at 25 fF only. The remedy is four read benches a clock slew with the loads rotated, so that every bit is read at every load. Every setup and hold passes at tt, every hold at ff. Misses: at ss 15 of the 1 kbyte macro's 20 constraints and at ff 7 of the 2 kbyte macro's setups, all but one in the recheck's write in which every input moves at its own setup or hold at once (the characterization moves one pin a trial; its write trials at the last row pass at the 1 kbyte macro's setups at ss, so the row alone is not the cause); the 1 kbyte macro's addr0 fall setup at ss in a write, since addr0 was characterized in reads only; the minimum high time at ss and tt, which the recheck tries with a write into the last row; and the minimum low time and period at every corner, which the recheck judges by data settled before the next rising edge. The block's margins at the SRAM inputs (setup +2.564 ns at ss, hold +0.125 ns at ff, clock phases of 5.56 ns) are far from these (run record SRAM characterization)
 - The views' clock limits are bisected, and their trials are not monotonic: `make sram-clock-scan` (sram/clock_scan.py) tried them again at 20 ps steps (40 ps for the period) up to 0.4 ns (0.8 ns) above each edge, at row 0 and at the last row. Every trial that failed at or above a view's value wrote row 0, the characterization's own row: the high time fails at the view's own value (the bisected edge plus 10 ps) for the 1 kbyte macro at ss and ff and the 2 kbyte macro at tt and ff, and at widths up to 0.9614 ns against the 2 kbyte macro's 0.8514 ns at tt; the 1 kbyte macro's period at ss at 6.512 and 6.542 ns (view 6.512); the 2 kbyte macro's high time at ss at 1.4575 ns (view 1.4475), its low time at ss at 3.1638 to 3.2438 ns (view 3.1538) and its period at tt at 3.79 and 3.83 ns (view 3.76). At ff only the high time was scanned. The views still state the bisected values; the remedy is a finer scan over a wider span and a value above the last failing trial, or the cause in the macro's self-timed write, which was not analysed. The block's clock phases of 5.56 ns and period of 11.111 ns are far above every failing width (sram/results/clock_scan/, run record Releases signed off again)
@@ -149,14 +165,10 @@ Open, with the reason for each (run record ECO 1.1, Open and unchecked):
 - The reduction's error was measured on clk0 to dout0 delays and the addr0
   setup only, at ss only (both macros within the bound; run record SRAM
   characterization).
-- Release 1.1 keeps its figures: its SRAM paths, power and IR drop rest on
-  the kit's typical view and stay estimates.
-- A whole sign-off of release 1.0 from a clean build first ended in SIGNOFF
-  FAIL on its mutants check alone, whose bench did not start ("Text file
-  busy" from the sign-off command's own script). Run again on the same build
-  it gave SIGNOFF PASS (run record SRAM views 1.2).
+- Release 1.3's SRAM paths, power and IR drop rest on the kit's typical view
+  and stay estimates.
 - Clock nets keep the LEF's spacing, not their non-default rule's.
-- Neither release has spare cells for a metal-only change.
+- The release has no spare cells for a metal-only change.
 - Sign-off's rtl check rests some compare points on random cycles, and two
   control mutants with no effect at the ports survive (tb/README.rst).
 
@@ -169,19 +181,20 @@ with the packages in model/requirements.txt runs the model.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks of every landing: model tests, the reference checker against the model's vectors, the four-state reset check and its bad case, sign-off's lock, design, bench, coverage and mutants checks, the same on the patched RTL and bench of 1.1 (without mutants), the start-request run on the 1.0 RTL, which must fail, and the flow through placement with its checks, equivalence and the early sign-off |
+| `make test` | the checks of every landing: model tests, the reference checker against the model's vectors, the four-state reset check and its bad case, sign-off's lock, design, bench, coverage and mutants checks, the start-request and feedback-release runs, each of which must fail on its fault's patch and pass on rtl/, and the flow through placement with its checks, equivalence and the early sign-off |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement into build/dpd/ |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make eco` | the ECO of release 1.1 on the final layout of 1.0, into build/eco/ |
+| `make final` | the layout to GDS in build/dpd/final/ |
 | `make picture` | a layout picture of a DEF (`PICTURE_DEF`, `PICTURE_AREA` for a window) |
-| `make signoff` | release 1.2: the layout of its ECO, its views, the project's clock report, port sheet, scan shift, utilization and netlist reset check and its whole sign-off (signoff/dpd_12.toml), then the SRAM views' whole sign-off (signoff/sram_views.toml) and the ngspice recheck of the views; a failed own check fails it at the end unless its key stands in signoff/pending. `make signoff-1.0` and `make signoff-1.1` sign off the released layouts (signoff/dpd.toml, signoff/dpd_eco.toml). `SIGNOFF_FLAGS=--record` or `--release` are passed on; `signoff-run-bad` shows a failed check failing it |
-| `make handoff` | builds the views of release 1.2 into build/rel12/handoff/ and renews handoff/1.2/ (not committed until 1.2 is signed off); `make handoff-1.1` renews handoff/1.1/, `make handoff-1.0` handoff/ and doc/timing_sheet.rst |
+| `make signoff` | release 1.3: the layout, its views and their model check, the project's clock report, port sheet, scan shift, utilization and netlist reset check, and the whole sign-off (signoff/dpd.toml); a failed own check fails it at the end unless its key stands in signoff/pending. `SIGNOFF_FLAGS=--record` or `--release` are passed on; `signoff-run-bad` shows a failed own check failing it |
+| `make backend-checks-bad` | the own checks on bad inputs: no clock tree, no port lanes, a lane slowed past the feedback window, a broken chain, an overfull core and a netlist fault that leaves a control output unknown after reset |
+| `make handoff` | builds the views of release 1.3 into build/dpd/handoff/ and renews handoff/1.3/ |
 | `make model-check` | holds the func and shift timing models at ss and ff against flat timing of the netlist under the chip SDC of each mode (`model-check-bad` is its bad case) |
 | `make feed-points` | writes the IR check's supply feed points from the placed design into signoff/dpd.toml |
 | `make sram-views`, `make sram-check` | the SRAM Liberty of each macro and corner from sram/results/, held against sram/lib/ and read in the timer and in synthesis; `make sram-characterize` simulates all six again (hours, sram/README.rst) |
 | `make sram-reduction-check` | the reduced SRAM netlist against the kit's full netlist at ss (`-bad`: its bad case) |
 | `make sram-clock-scan` | trials of each SRAM view's high time, low time and period above their bisected edges, at row 0 and the last row, into sram/results/clock_scan/ (hours; at ff the high time only) |
-| `make sram-paths`, `make sram-paths-1.2` | worst slack of each class of SRAM path, before and after the ECO of 1.2 |
+| `make signoff-sram-views` | the SRAM views' own sign-off (signoff/sram_views.toml) and the ngspice recheck |
 
 build/ holds every generated file, and nothing in it is committed. Runs and
 their records are in runs/.
