@@ -297,6 +297,14 @@ its views equal the committed ones (rebuilt passes).
      - 6.50 m
      - 6.71 m
 
+``signoff run signoff/dpd.toml --release`` then ran on the same build with the
+recorded figures in place:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS dpd: 31 passed; not applicable: frozen, levels, faults
+
 In the router's timing on the final layout, dac_clk_o rises 3.485 ns after
 core_clk at ss (15 ps inside its bound) and its shift-mode hold at the pin is
 +0.219 ns at ss and +0.051 ns at ff.
@@ -304,7 +312,6 @@ core_clk at ss (15 ps inside its bound) and its shift-mode hold at the pin is
 Not run or not checked
 ----------------------
 
-- ``signoff run signoff/dpd.toml --release`` was not run for 1.3.
 - The bench builds NUM_TERMS = 4 only; the NUM_TERMS = 6 run of the new case
   was made by hand.
 - The whole sign-off of the SRAM views and the one-corner arcs run that were

@@ -72,7 +72,8 @@ mends of 1.3.
 Figures of release 1.3 come from the run record Release 1.3: `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit 26c8442 with an empty build
 folder, which built the layout, its views and the project's checks and gave
-SIGNOFF PASS (30 passed).
+SIGNOFF PASS (30 passed), and `signoff run signoff/dpd.toml --release` on the
+same build after it (SIGNOFF PASS, 31 passed).
 Figures marked est. rest on the SRAMs' typical-only timing view, derated by
 10% at ss and ff, or on the 5 mW taken for each SRAM.
 
