@@ -1968,6 +1968,7 @@ module dpd_tb;
       "cases":       run_cases();
       "start_busy":  run_start_busy();
       "fb_release":  run_fb_release();
+      "lms_resolution": run_lms_resolution();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -164,6 +164,20 @@ package dpd_tb_pkg;
     ref_lms(u, y, delay_a, delay_b, n_corr, lag_offset, mu_shift, w, gain, num_terms, w_new);
   endtask
 
+  // accumulators of the LMS pass and the sum of the errors that they accumulate (samples 2 on)
+  task automatic lms_error_sum(input block_t u, input block_t y, input longint delay_a, input longint delay_b,
+                               input int n_corr, input int lag_offset, input term_set_t w, input cplx_t gain,
+                               input int num_terms, output term_set_t acc, output cplx_t error_sum);
+    /*verilator no_inline_task*/
+    lms_trace_t trace;
+    ref_lms_pass(u, y, delay_a, delay_b, n_corr, lag_offset, w, gain, num_terms, acc, trace);
+    error_sum = '{0, 0};
+    for (int n = 2; n <= ref_lms_last(lag_offset); n++) begin
+      error_sum.re += trace[n].e.re;
+      error_sum.im += trace[n].e.im;
+    end
+  endtask
+
   // parabolic fraction from A and B, as the specification forms it
   function automatic longint fit_fraction(longint a, longint b);
     longint mu;

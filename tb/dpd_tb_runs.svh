@@ -64,6 +64,12 @@
                       name, $signed(first_miss), misses, reads.size(), $signed(previous), delay));
   endfunction
 
+  // inputs of the last update that a checked single adaptation compared with the reference
+  term_set_t checked_latched;
+  cplx_t     checked_gain;
+  longint    checked_delay_a = 0;
+  longint    checked_delay_b = 0;
+
   // checked single adaptation
   task automatic checked_adaptation_work(input int power_step, output term_set_t result, output bit done);
     term_set_t   latched = image_set(power_step);
@@ -106,6 +112,10 @@
     check_watched("ALIGN_A", watched_a, before_a, delay_a);
     check_watched("ALIGN_B", watched_b, before_b, delay_b);
     align_reads += watched_a.size();
+    checked_latched = latched;
+    checked_gain = gain;
+    checked_delay_a = delay_a;
+    checked_delay_b = delay_b;
     reference_update(latched, gain, delay_a, delay_b, result);
     check_step_words(power_step, result, "update");
     for (int k = 0; k < 6; k++)
@@ -2204,6 +2214,88 @@
     run_limit = 6.0e6;
     start_bench();
     release_sweep();
+  endtask
+
+  // A bias of one code b in basis term k >= 1 at every sample of the LMS pass, which the identity
+  // set keeps out of the postdistorter sum, moves accumulator k by S conj(b), where S is the sum
+  // of the errors that the accumulators take. The least change of update word k over b = +1, -1,
+  // +j and -j is the number of codes by which the update shows such a bias. Every word from 2 on
+  // must show it. Word 1 is printed only: the linear terms carry most of the error's correlation,
+  // and at MU_SHIFT 0 their updates can saturate, which hides the bias in that part.
+  task automatic bias_resolution_work(input int adaptation, input term_set_t result);
+    term_set_t acc, moved_acc, moved, direct;
+    cplx_t     sum, shift;
+    longint    change, least;
+    string     text = "";
+
+    for (int k = 1; k < num_terms; k++)
+      if (checked_latched[k].re != 0 || checked_latched[k].im != 0) begin
+        error($sformatf("adaptation %0d latched%s, not the identity that the bias measure needs",
+                        adaptation, set_text(checked_latched, num_terms)));
+        return;
+      end
+    lms_error_sum(u_block, y_block, checked_delay_a, checked_delay_b, set_n_corr, set_lag_offset,
+                  checked_latched, checked_gain, num_terms, acc, sum);
+    direct = ref_update(checked_latched, acc, set_mu_shift, num_terms);
+    if (!same_set(direct, result, num_terms)) begin
+      error($sformatf("adaptation %0d: the reference pass gives%s against%s", adaptation,
+                      set_text(direct, num_terms), set_text(result, num_terms)));
+      return;
+    end
+    for (int k = 1; k < num_terms; k++) begin
+      least = -1;
+      for (int b = 0; b < 4; b++) begin
+        case (b)
+          0:       shift = cplx(sum.re, sum.im);
+          1:       shift = cplx(-sum.re, -sum.im);
+          2:       shift = cplx(sum.im, -sum.re);
+          default: shift = cplx(-sum.im, sum.re);
+        endcase
+        moved_acc = acc;
+        moved_acc[k].re += shift.re;
+        moved_acc[k].im += shift.im;
+        moved = ref_update(checked_latched, moved_acc, set_mu_shift, num_terms);
+        change = (moved[k].re > result[k].re) ? moved[k].re - result[k].re : result[k].re - moved[k].re;
+        if (moved[k].im - result[k].im > change)
+          change = moved[k].im - result[k].im;
+        if (result[k].im - moved[k].im > change)
+          change = result[k].im - moved[k].im;
+        if (least < 0 || change < least)
+          least = change;
+      end
+      text = {text, $sformatf(" %0d", least)};
+      if (least == 0 && k >= 2)
+        error($sformatf("adaptation %0d: update word %0d%s shows no bias of one code in its term",
+                        adaptation, k, set_text(result, num_terms)));
+    end
+    note($sformatf("adaptation %0d: error sum (%0d, %0d), %0d per step of the update; codes by which update words 1 to %0d show a bias of one code:%s",
+                   adaptation, sum.re, sum.im, longint'(1) <<< (12 + set_mu_shift), num_terms - 1, text));
+  endtask
+
+  // single adaptations at MU_SHIFT 0, the finest step of the update, each from the identity of
+  // its own power step, checked word by word against the reference
+  task automatic run_lms_resolution();
+    localparam int ADAPTATIONS = 3;
+    int        delays [ADAPTATIONS] = '{2, 6, 10};
+    int        fractions [ADAPTATIONS] = '{300, 700, 100};
+    real       scales [ADAPTATIONS] = '{0.8, 0.85, 0.9};
+    cplx_t     gain;
+    term_set_t result;
+    bit        done;
+
+    run_limit = 3.0e6;
+    start_bench();
+    start_tones();
+    for (int i = 0; i < ADAPTATIONS; i++) begin
+      step($sformatf("adaptation %0d at MU_SHIFT 0 from the identity", i + 1));
+      closed_loop(4 + i, 0.85, 0.15, -0.25, 0.08, delays[i], fractions[i], scales[i], gain);
+      configure(32, 0, 0);
+      checked_adaptation(4 + i, result, done);
+      if (!done)
+        error($sformatf("adaptation %0d at MU_SHIFT 0 was not checked against the reference", i + 1));
+      else
+        bias_resolution_work(i + 1, result);
+    end
   endtask
 
   int          closed_loop_power_step = '0;
