@@ -6,6 +6,7 @@ include flow/backend.mk
 include tests/reset_x.mk
 include tests/start_busy.mk
 include tests/fb_release.mk
+include tests/terms6.mk
 include tests/port_sheet.mk
 include sram/sram.mk
 include sram/recheck.mk
@@ -21,6 +22,7 @@ help:
 	@echo "make bench         sign-off's lock, design, bench, coverage and mutants checks"
 	@echo "make start-busy    the start-request run, which must fail with the start request of 1.0 and pass on rtl/"
 	@echo "make fb-release    the feedback-release run, which must fail without the FIFO's valid flag and pass on rtl/"
+	@echo "make bench-terms6  the bench at NUM_TERMS 6 and the LMS resolution run, which must fail on a fault of Re(x^2)"
 	@echo "make reset-x       four-state check that no control output is unknown after reset"
 	@echo "make flow-ci       synthesis and the flow through placement, with its checks"
 	@echo "make final         the layout to GDS in build/dpd/"
@@ -47,7 +49,7 @@ ref-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench start-busy fb-release flow-ci feed-points-check feed-points-check-bad
+TEST_TARGETS = model-test ref-check reset-x reset-x-bad bench start-busy fb-release bench-terms6 flow-ci feed-points-check feed-points-check-bad
 
 # each target is run and counted, so that one failure does not hide the others
 test:

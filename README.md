@@ -112,7 +112,9 @@ Figures marked est. rest on the SRAMs' typical-only timing view, derated by
 
 Closed: the specification and the review table (doc/design_review.rst), a
 bit-exact reference model (model/), the RTL at full size, a self-checking
-testbench of twelve runs, coverage and mutants above their bars, constraints
+testbench of twelve runs, also run at NUM_TERMS = 6 with an LMS resolution run
+that resolves one code of the update (`make bench-terms6`, tb/README.rst),
+coverage and mutants above their bars, constraints
 for both modes, the flow from synthesis to GDS with scan, clock trees, port
 lanes, routing, an ECO in each mode, equivalence, gate simulation, power, IR
 drop, DRC and LVS, and the hand-off views of releases 1.0, 1.1 and 1.3
@@ -131,9 +133,21 @@ names):
   high 0.28 ns longer than low at ss (5.688 and 5.409 ns).
 - test=fb_release releases the feedback reset only in the middle of a cycle,
   at the nominal feedback frequency and one feedback clock phase a seed, and
-  moves the boundary at most one cycle past the restart. The bench builds
-  NUM_TERMS = 4 only; the same run at NUM_TERMS = 6 was made by hand and is
-  not part of make test (run record Release 1.3, tb/README.rst).
+  moves the boundary at most one cycle past the restart (tb/README.rst).
+- Sign-off builds the bench at NUM_TERMS = 4 only, in Verilator, which cannot
+  set the parameter below the bench's top. The fifth and sixth terms are
+  simulated only by `make bench-terms6`, in the team's simulator with one
+  seed, so sign-off's coverage and mutant checks do not reach them.
+- At NUM_TERMS = 6, test=update_race failed with 5 of the seeds 1 to 16 in the
+  team's simulator (placements of POWER_STEP across UPDATE that did not reach
+  every offset; with one seed an unexpected LAG_EDGE and DAC frames that match
+  no known set followed), and with none at four terms; the cause was not
+  analysed. test=reset_fb with the release sweep failed with seed 12 at four
+  and six terms on a LAG_EDGE that the reference also gives, a spurious peak
+  of the sweep's signal at N_CORR = 16 (tb/README.rst, NUM_TERMS 6 and the LMS
+  resolution run).
+- test=lms_resolution judges the update's resolution for terms 2 on only; the
+  updates of terms 0 and 1 can saturate at MU_SHIFT = 0.
 - The pin-to-y-bank delay of 9 to 10 core_clk cycles in the specification
   (Feedback FIFO) is derived from the RTL and seen in simulation, not timed
   on the layout.
@@ -182,7 +196,7 @@ with the packages in model/requirements.txt runs the model.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks of every landing: model tests, the reference checker against the model's vectors, the four-state reset check and its bad case, sign-off's lock, design, bench, coverage and mutants checks, the start-request and feedback-release runs, each of which must fail on its fault's patch and pass on rtl/, and the flow through placement with its checks, equivalence and the early sign-off |
+| `make test` | the checks of every landing: model tests, the reference checker against the model's vectors, the four-state reset check and its bad case, sign-off's lock, design, bench, coverage and mutants checks, the start-request and feedback-release runs and the bench at NUM_TERMS = 6 with the LMS resolution run, each of which must fail on its fault's patch and pass on rtl/, and the flow through placement with its checks, equivalence and the early sign-off |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement into build/dpd/ |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make final` | the layout to GDS in build/dpd/final/ |
